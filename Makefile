@@ -5,12 +5,12 @@ CONFIG := signoff/callington_cov.toml
 
 include flow/flow.mk
 
-.PHONY: all ci bench mutants coverage unit model early check-floorplan signoff clean
+.PHONY: all ci bench mutants coverage four-state unit model early check-floorplan signoff clean
 
 all: place
 
 # checks that every landing runs
-ci: unit bench-ci place early check-floorplan
+ci: unit bench-ci four-state place early check-floorplan
 
 # unit testbenches of the front end, engine, projection and control
 unit:
@@ -20,13 +20,17 @@ unit:
 	$(MAKE) -C tests/unit/control all
 
 bench-ci:
-	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,mutants --out build/signoff/ci
+	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,mutants,coverage --out build/signoff/ci
 
 bench:
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench --out build/signoff/bench
 
 coverage:
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --only coverage --out build/signoff/coverage
+
+# no control output unknown after reset, in icarus
+four-state:
+	bash tests/four_state/run.sh
 
 early: $(FLOW_RESULTS)/3_3_place_gp.odb
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --early $(FLOW_RESULTS)/3_3_place_gp.odb --out build/signoff/early
@@ -50,3 +54,25 @@ placed-timing: $(FLOW_RESULTS)/3_place.odb
 
 $(FLOW_RESULTS)/3_place.odb:
 	$(ORFS) $@
+
+# own netlist and layout checks on the finished database
+# SLOW_SPEF and FAST_SPEF take the parasitics that sign-off extracts. Without
+# them, flat timing treats every net as ideal and the target check estimates
+# wires from placement.
+NETLIST ?= $(FLOW_RESULTS)/6_final.v
+DATABASE ?= $(FLOW_RESULTS)/6_final.odb
+SLOW_SPEF ?=
+FAST_SPEF ?=
+CHECK_THREADS ?= 4
+CHECK_SPEF = $(if $(SLOW_SPEF),--spef slow=$(SLOW_SPEF)) $(if $(FAST_SPEF),--spef fast=$(FAST_SPEF))
+
+.PHONY: scan-shift flat-timing check-targets
+
+scan-shift:
+	bash tests/scan_shift/run.sh $(NETLIST) $(CURDIR)/build/netcheck/scan_shift
+
+flat-timing:
+	$(PYTHON) scripts/flat_timing.py $(NETLIST) build/netcheck/flat_timing $(CHECK_SPEF) --threads $(CHECK_THREADS)
+
+check-targets:
+	$(PYTHON) scripts/check_targets.py $(DATABASE) build/netcheck/check_targets $(CHECK_SPEF) --threads $(CHECK_THREADS)

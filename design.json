@@ -61,6 +61,7 @@
       "+test=long_integration",
       "+test=rank_one",
       "+test=one_interferer",
+      "+test=small_trace",
       "+test=restart",
       "+test=hclk_reset",
       "+test=core_reset",

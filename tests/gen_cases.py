@@ -21,6 +21,7 @@ HEADER = 16
 PATTERN_INTERFERERS = 0
 PATTERN_RANK_ONE = 1
 PATTERN_UNIFORM = 2
+PATTERN_QUIET = 3
 
 # name: (N, k, sweep limit, seed, pattern, dumps a channel)
 CASES = {
@@ -30,6 +31,7 @@ CASES = {
     "rank_one": (36, 2, 6, 13, PATTERN_RANK_ONE, 6),
     "one_interferer": (50, 1, 6, 15, PATTERN_INTERFERERS, 4),
     "core_reset": (36, 2, 1, 16, PATTERN_INTERFERERS, 4),
+    "small_trace": (36, 2, 6, 17, PATTERN_QUIET, 4),
 }
 
 
@@ -75,6 +77,11 @@ def snapshot(pattern, seed, channel, index):
         elif pattern == PATTERN_RANK_ONE and channel == 0:
             x_i = 127 if first & 1 else -128
             x_q = 127 if first & 2 else -128
+        elif pattern == PATTERN_QUIET:
+            a_i, a_q = rotate((first & 7) - 4, ((first >> 8) & 7) - 4, e * (channel + 1))
+            b_i, b_q = rotate((second & 3) - 2, ((second >> 8) & 3) - 2, (e >> 1) + channel)
+            x_i = a_i + b_i + (noise & 3) - 2
+            x_q = a_q + b_q + ((noise >> 8) & 3) - 2
         else:
             a_i, a_q = rotate((first & 127) - 64, ((first >> 8) & 127) - 64, e * (channel + 1))
             b_i, b_q = rotate((second & 31) - 16, ((second >> 8) & 31) - 16, (e >> 1) + channel)

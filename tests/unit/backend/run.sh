@@ -14,7 +14,7 @@ verilator --binary --timing -j 2 -O2 -DFUNCTIONAL -Wno-fatal -Wno-lint -Wno-styl
     --top-module projection_tb --Mdir "$build/obj" -o projection_tb \
     "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
     "$sram/RM_IHPSG13_1P_256x64_c2_bm_bist.v" \
-    "$root/tests/unit/backend/sg13g2_slgcp_1.sv" \
+    "$root/tests/unit/sg13g2_slgcp_1.sv" \
     "$root/rtl/clock_gate.sv" \
     "$root/rtl/sram_256x64.sv" \
     "$root/rtl/cov_output.sv" \
@@ -26,7 +26,7 @@ verilator --binary --timing -j 2 -O2 -DFUNCTIONAL -Wno-fatal -Wno-lint -Wno-styl
     --top-module backend_tb --Mdir "$build/obj_backend" -o backend_tb \
     "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
     "$sram/RM_IHPSG13_1P_256x64_c2_bm_bist.v" \
-    "$root/tests/unit/backend/sg13g2_slgcp_1.sv" \
+    "$root/tests/unit/sg13g2_slgcp_1.sv" \
     "$root/rtl/clock_gate.sv" \
     "$root/rtl/sram_256x64.sv" \
     "$root/rtl/cmac.sv" \

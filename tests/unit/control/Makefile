@@ -4,7 +4,7 @@ TESTS := registers commands hclk_reset core_reset first_access minimum_resets st
 SLOW_TESTS := slow_registers slow_commands slow_status
 SEED ?= 1
 
-SOURCES := sg13g2_slgcp_1.sv \
+SOURCES := ../sg13g2_slgcp_1.sv \
 	$(ROOT)/rtl/clock_gate.sv \
 	$(ROOT)/rtl/sync_2ff.sv \
 	$(ROOT)/rtl/reset_sync.sv \

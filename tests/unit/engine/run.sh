@@ -22,7 +22,7 @@ verilator --binary --timing -j 2 -O2 -DFUNCTIONAL -Wno-fatal -Wno-lint -Wno-styl
     --top-module engine_tb --Mdir "$build/obj" -o engine_tb \
     "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
     "$sram/RM_IHPSG13_1P_256x64_c2_bm_bist.v" \
-    "$here/sg13g2_slgcp_1.sv" \
+    "$here/../sg13g2_slgcp_1.sv" \
     "$root/rtl/clock_gate.sv" \
     "$root/rtl/sram_256x64.sv" \
     "$root/rtl/cmac.sv" \

@@ -8,7 +8,7 @@ mkdir -p "$build"
 verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
     --x-initial unique --x-assign unique -GLANES="$lanes" \
     --top-module front_tb -Mdir "$build/obj" -o front_tb \
-    "$root/tests/unit/front/sg13g2_slgcp_1.sv" \
+    "$root/tests/unit/sg13g2_slgcp_1.sv" \
     "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
     "$sram/RM_IHPSG13_1P_256x64_c2_bm_bist.v" \
     "$root/rtl/sram_256x64.sv" \
