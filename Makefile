@@ -76,3 +76,26 @@ flat-timing:
 
 check-targets:
 	$(PYTHON) scripts/check_targets.py $(DATABASE) build/netcheck/check_targets $(CHECK_SPEF) --threads $(CHECK_THREADS)
+
+# whole sign-off
+# The flow is run to GDS, the sign-off command judges it in both modes, and
+# the own checks then run on the final netlist and database with the
+# parasitics that sign-off extracted. Every step runs, and any failure fails
+# the target at the end.
+SIGNOFF_OUT := build/signoff/callington_cov
+
+.PHONY: own-checks
+
+$(FLOW_RESULTS)/6_final.gds:
+	$(MAKE) final
+
+signoff: $(FLOW_RESULTS)/6_final.gds
+	status=0; \
+	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) || status=1; \
+	slow=$$(find $(SIGNOFF_OUT) -name '*.spef' -path '*slow*' | head -n 1); \
+	fast=$$(find $(SIGNOFF_OUT) -name '*.spef' -path '*fast*' | head -n 1); \
+	if [ -z "$$slow" ] || [ -z "$$fast" ]; then echo "signoff: no extracted parasitics under $(SIGNOFF_OUT)"; status=1; fi; \
+	$(MAKE) -k own-checks SLOW_SPEF=$$slow FAST_SPEF=$$fast || status=1; \
+	exit $$status
+
+own-checks: scan-shift flat-timing check-targets four-state

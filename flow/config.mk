@@ -60,7 +60,10 @@ export TARGET_ASPECT = 2.0
 
 # placement
 export PLACE_DENSITY = 0.62
-export GPL_TIMING_DRIVEN = 0
+# Wirelength-driven placement spread the shared multiply-accumulate over
+# 760 um and missed 0.9 ns after the tree (run6); timing-driven placement met
+# setup there (run7).
+export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/global_place_post.tcl
 
@@ -87,6 +90,10 @@ export TNS_END_PERCENT = 100
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/global_route_pre.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/global_route_post.tcl
+# a route with some overflow goes on to detailed routing, which reports what
+# it cannot mend, so that the first pass reaches a full sign-off verdict
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 
 export SKIP_REPORT_METRICS = 1

@@ -27,6 +27,22 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in at the floorplan and stitched into eight chains after global placement"
 
+# unread inputs
+[[allow]]
+what = "unread_input"
+names = ["haddr[0]", "haddr[1]"]
+reason = "registers are word-wide and word-aligned, so the byte address bits select nothing"
+
+[[allow]]
+what = "unread_input"
+names = ["htrans[0]"]
+reason = "an address phase is taken on htrans[1] alone, because NONSEQ and SEQ are treated alike"
+
+[[allow]]
+what = "unread_input"
+names = ["hwdata[12]", "hwdata[13]", "hwdata[14]", "hwdata[15]", "hwdata[18]", "hwdata[19]", "hwdata[20]", "hwdata[21]", "hwdata[22]", "hwdata[23]", "hwdata[27]", "hwdata[28]", "hwdata[29]", "hwdata[30]", "hwdata[31]"]
+reason = "these write-data bits fall on reserved register fields"
+
 # configuration and status handshakes
 [[crossing]]
 scheme = "synchroniser"

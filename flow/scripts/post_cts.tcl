@@ -6,6 +6,14 @@ source $::env(FLOW_DIR)/scripts/sram_clock.tcl
 estimate_parasitics -placement
 
 repair_timing_helper
+source $::env(FLOW_DIR)/scripts/buffer_chains.tcl
+
+# a second pass closes what the removed chains reopened, without new chains
+if {[llength $chain_cells] > 0} {
+    estimate_parasitics -placement
+    repair_timing_helper
+    source $::env(FLOW_DIR)/scripts/buffer_chains.tcl
+}
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

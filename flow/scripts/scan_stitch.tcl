@@ -124,7 +124,8 @@ proc snake_order {flops band_height next_stage} {
         lappend keyed [list $band $along $inst]
     }
     set ordered {}
-    foreach item [lsort -integer -index 1 [lsort -integer -index 0 $keyed]] {
+    # lsort is stable, so the band is sorted last to become the major key
+    foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
         set inst [lindex $item 2]
         lappend ordered $inst
         while {[dict exists $next_stage [$inst getName]]} {

@@ -62,3 +62,11 @@ set_output_delay {*}$outside -min 0.0 $ahb_outputs
 set_max_delay 20.0 -ignore_clock_latency -from [get_ports {core_rst_n hresetn}]
 # the reset inputs have no clock at the boundary to hold against
 set_false_path -hold -from [get_ports {core_rst_n hresetn}]
+
+# domain crossings
+# In shift every flop loads its scan input, and chains 0 to 6 hold only
+# core_clk flops while chain 7 holds only hclk flops, so no path between the
+# two clocks is ever captured in this mode. The functional crossings are
+# constrained in the functional mode.
+set_false_path -from [get_clocks core_clk] -to [get_clocks hclk]
+set_false_path -from [get_clocks hclk] -to [get_clocks core_clk]
