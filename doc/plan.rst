@@ -181,8 +181,29 @@ Floorplan
 
 The outline is a rectangle of about 2:1 whose area gives 52% starting
 utilization, counted as (standard-cell area at synthesis + SRAM area) / core
-area. The outline is fixed at RTL freeze. The figures of the current outline are
-in the README with the run that made them.
+area. The outline is fixed at RTL freeze.
+
+The RTL is frozen. The synthesized standard-cell area of the frozen RTL is
+985,461 um² without the buffers that ABC inserts, and the ten SRAMs take
+931,805 um², so the frozen outline is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - core
+     - 2,709.60 x 1,360.80 um (360 rows of 3.78 um, 5,645 sites of 0.48 um)
+   * - die
+     - 2,729.76 x 1,383.48 um (10.08 um and 11.34 um margins for the pins)
+   * - starting utilization
+     - 52.0%
+   * - aspect
+     - 1.99
+
+The flow takes the frozen cell area as a fixed figure, so the outline does not
+move with later synthesis runs. A later RTL change needs a reason from a report,
+a review finding or a failing test.
 
 Each SRAM has all signal pins on one long edge (its south edge in R0) and its
 supply pins on Metal4. The SRAMs are placed in facing pairs, the upper one in R0

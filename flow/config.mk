@@ -55,6 +55,8 @@ export MAKE_TRACKS = $(FLOW_DIR)/scripts/make_tracks.tcl
 export FASTROUTE_TCL = $(FLOW_DIR)/scripts/fastroute.tcl
 export TAPCELL_TCL = $(FLOW_DIR)/scripts/rows.tcl
 export PDN_TCL = $(FLOW_DIR)/scripts/pdn.tcl
+# frozen outline: the cell area of the frozen RTL at synthesis, in um2
+export FLOORPLAN_CELL_AREA = 985461
 export TARGET_UTILIZATION = 0.52
 export TARGET_ASPECT = 2.0
 
@@ -94,6 +96,17 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/global_route_post.tcl
 # a route with some overflow goes on to detailed routing, which reports what
 # it cannot mend, so that the first pass reaches a full sign-off verdict
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
+# Setup reads about 0.6 ns worse on global-route parasitics than after the
+# tree and recovers once extracted, so the stock setup and hold repair at
+# global route (over an hour in run7, through repeated incremental routes) is
+# left out. The slew and capacitance repair that the routed parasitics call
+# for runs in the post-route hook instead, within one incremental route.
+export SKIP_INCREMENTAL_REPAIR = 1
+# The first pass carries global-route overflow over the SRAMs into detailed
+# routing, which then cannot converge there: its iterations and the antenna
+# reroutes are bounded so that the run reaches GDS and a sign-off verdict.
+export DETAILED_ROUTE_END_ITERATION = 12
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 1
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 
 export SKIP_REPORT_METRICS = 1

@@ -66,7 +66,11 @@ set_false_path -hold -from [get_ports {core_rst_n hresetn}]
 # domain crossings
 # In shift every flop loads its scan input, and chains 0 to 6 hold only
 # core_clk flops while chain 7 holds only hclk flops, so no path between the
-# two clocks is ever captured in this mode. The functional crossings are
-# constrained in the functional mode.
-set_false_path -from [get_clocks core_clk] -to [get_clocks hclk]
-set_false_path -from [get_clocks hclk] -to [get_clocks core_clk]
+# two clocks is captured in this mode. The paths are still bounded, to half the
+# shift period as the reset inputs are, so that none is left untimed; the
+# functional bound of one core period stands in the functional mode.
+set_max_delay 20.0 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks hclk]
+set_max_delay 20.0 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks core_clk]
+# hold has no meaning between unrelated clocks, and the bounds above remain
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks hclk]
+set_false_path -hold -from [get_clocks hclk] -to [get_clocks core_clk]

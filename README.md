@@ -18,34 +18,40 @@ clocking, sizes and margins), `interface.rst` (ports, registers, resets),
 
 ## Status
 
-The figures below come from the runs named in each row. CI is the run of
-`.ci/run` on commit 33a066f, whose RTL and flow through placement this
-README's commit keeps. run2 and run3 ran on the working RTL of that time,
-which did not yet have the projection sequencer's registered boundary
-(df6c995). Runs are listed in `runs/README.md`.
+The figures below come from the runs named in each row; runs are listed in
+`runs/README.md`. "bench-ci" is `make bench-ci` (`signoff run --only
+lock,design,bench,mutants,coverage`) on the RTL of commit 2eaa36b, which this
+README's commit keeps. run7 is the flow of commit b033e6e on that RTL.
 
-Nothing is signed off yet. The design is placed on its designed floorplan at
-the base clock, but it has no routed database, so no whole `signoff` run has
-been made. RTL freeze has not been declared. Every open item stands in
-`signoff/pending` with its figure.
+The RTL is frozen, and the frozen outline is stated in the specification
+(`doc/plan.rst`, Floorplan): core 2,709.60 x 1,360.80 um, die 2,729.76 x
+1,383.48 um, from a synthesized cell area of 985,461 um² and 931,805 um² of
+SRAMs at 52.0% starting utilization. Later RTL changes need a reason from a
+report, a review finding or a failing test.
+
+Nothing is signed off yet. The block has a tree that meets setup at the base
+clock (run7), but no routed database has been judged by a whole `signoff` run,
+so every layout and sign-off item stays open in `signoff/pending` with its
+figure.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| sustained throughput (`bench_snapshot_cycles`) | 18 cycles a snapshot | 18.0 | bench `test=workload`, CI |
-| projector refresh (`bench_refresh_cycles`) | 276,480 cycles | 150,071 | bench `test=workload`, CI |
+| sustained throughput (`bench_snapshot_cycles`) | 18 cycles a snapshot | 18.0 | bench-ci, `test=workload` |
+| projector refresh (`bench_refresh_cycles`) | 276,480 cycles | 150,071 | bench-ci, `test=workload` |
 | refresh at the shortest N with interferers (36) | two integrations, 82,944 cycles | 75,512, with 3 sweeps | bench `test=rank_one` |
 | rotation, first pivot read to first rotated write | 100 cycles | 82 | `tests/unit/engine/run.sh` |
 | projection of one dump under engine load | 10,368 cycles | 5,514 | `tests/unit/backend/run.sh` |
 | raw dump at N = 1 | 288 cycles | 141 | `tests/unit/backend/run.sh` |
-| mutants (all / control) | 85% / 70% | 93% / 85% | CI (`signoff --only mutants`) |
+| line and branch coverage | 90% / 90% | 99.59% (1,952 of 1,960) / 98.67% (815 of 826) | bench-ci |
+| mutants (all / control) | 85% / 70% | 93.3% (28 of 30) / 90% (18 of 20) | bench-ci |
+| no control output unknown after reset | - | pass, both resets asserted together only | `make four-state` |
 | cells at synthesis (plan 31,000, LANES = 8) | 93,000 (1.5 x 62,000) | 67,930 without buffers and ties | CI |
 | starting utilization and aspect | 52%, about 2:1 | 52.0%, 1.99 (core 2,709.60 x 1,360.80 um) | CI |
-| placed setup WNS at 7.23 ns, slow corner | within about 5% of the period | -0.31 ns (4.3%) after repair, ideal clocks | run2 scratch repair |
-| same placement timed at 6.94 ns | 0 | -0.60 ns | run2 scratch repair |
-| setup after the clock tree, slow corner, 7.23 ns | 0 | -0.41 ns (TNS -0.62 ns) | run3 |
-| hold after the clock tree, fast corner | 0 | -0.017 ns (TNS -0.057 ns) | run3 |
-| setup and hold at both corners, routed | 0 | open: no routed database | - |
-| routing overflow at global route | 0 | 90,411 (130,689 before pipelining) | run3 (run1) |
+| setup after the clock tree, slow corner, 7.23 ns | 0 | +0.004 ns (TNS 0) | run7 |
+| hold after the clock tree, fast corner | 0 | -0.051 ns (TNS -0.313 ns) | run7 |
+| utilization after the tree | - | 62.7% (1,381,720 um² of cells) | run7 |
+| setup and hold at both corners, routed | 0 | open: no routed database judged | - |
+| routing overflow at global route | 0 | 12,957, over the SRAM bodies (90,411 in run3) | run7 (run3) |
 | static IR drop | 3% a rail | open | - |
 | DRC, LVS, antennas | clean | open | - |
 | ECO revision at 144 MHz, at most 4% of instances | - | open: no routed base | - |
@@ -58,12 +64,25 @@ in the eight lanes (about 2,500 cells each), the multiply-accumulate (about
 mapping builds as ripple chains, and in the pipeline registers added for
 6.94 ns.
 
-Open work, in order: register every SRAM input bundle at its macro so that the
-early SRAM clock does not eat the address and data setup, and clock u_eig
-early as well (run3 left it 0.065 ns late); relieve the central
-congestion (Metal4 above all); route; the first whole `signoff` run in both modes; the scan shift
-simulation, the four-state simulation and the other own checks; RTL freeze;
-then the ECO rounds to 144 MHz.
+Open work, in order: the routed database and its whole `signoff` run in both
+modes with the own checks (`make signoff`); the global-route overflow over the
+SRAM bodies; u_eig's SRAM clock, only 0.005 ns early where the others are
+about 0.6 ns early (run7); the fast-corner hold after the tree; then the ECO
+rounds to 144 MHz.
+
+Known weaknesses of the checks:
+
+- Four mutants survive the bench. Each was read against the RTL and judged to
+  have no effect that a port can show, but none is proven: 100 (the covariance
+  bank's dump request held in its issued state, which adds only bank reads after
+  the 136th entry), 102 (the CORDIC run flag without reset, whose every use is
+  gated), 4 (the correlator lane's operand-valid flag without reset, held low
+  by the loads through the reset of at least four cycles) and 13 (the engine's
+  multiply-accumulate clock gate held open, which costs only power).
+- The four-state simulation asserts both resets together; the orders with one
+  reset released first are run only in the two-state bench.
+- No SRAM pin has an antenna diode of its own, and the macro's abstract has no
+  antenna figures, so `signoff`'s antenna check cannot see those nets.
 
 ## Tools
 
@@ -76,11 +95,16 @@ Verilog, KLayout and Python 3 with NumPy.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: unit testbenches, `signoff run --only lock,design,bench,mutants`, the flow through global placement, `signoff run --early` on the placed database, and the floorplan and scan-target check |
+| `make ci` | the test command: unit testbenches, `signoff run --only lock,design,bench,mutants,coverage`, the four-state simulation, the flow through global placement, `signoff run --early` on the placed database, and the floorplan and scan-target check |
 | `make unit` | unit testbenches of the front end, engine, projection and control |
-| `make bench` | the top-level testbench through `signoff` |
+| `make bench`, `make coverage` | the top-level testbench, and its coverage, through `signoff` |
+| `make four-state` | Icarus simulation with the kit's cell and SRAM models: no control output unknown after reset |
 | `make place`, `make cts`, `make route`, `make final` | the flow stages in `build/flow` |
 | `make placed-timing` | setup at the slow corner on the placed database after a scratch repair, at 7.23 and 6.94 ns |
+| `make signoff` | the flow to GDS, `signoff run signoff/callington_cov.toml` in both modes and corners, then the own checks on the final netlist with the extracted parasitics |
+| `make scan-shift` | shifts a pattern through every scan chain of the final netlist (Verilator, cells from Liberty) |
+| `make flat-timing` | flat timing of the final netlist in OpenSTA, both modes, both corners |
+| `make check-targets` | the targets that `signoff` does not measure: utilization, the SRAM clock offset, clock skew and insertion delay at the port registers, clock slew at every corner |
 
 `build/` may be a link to a cache folder. Every result is rebuilt from the
 committed files.

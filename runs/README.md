@@ -18,4 +18,10 @@ something have a record beside this table.
 | run3 | pipelined RTL | clock tree, repaired | -0.41 | -0.62 | -0.017 | - | - | 1,387,468 | `run3_clock_tree.rst` |
 | run3 | pipelined RTL | global route, stopped with congestion (GRT-0116) | - | - | - | 90,411 | - | - | `run3_clock_tree.rst` |
 | run4 | as run3 | clock tree, repaired; global route (density 0.58, soft blockages of 120 um at the channel mouths; settings not landed) | -0.81 | -11.9 | -0.090 | 81,607 | - | - | `run3_clock_tree.rst` |
+| run5 | as run3, scan chains ordered by band | clock tree, repaired | -1.294 | -11.19 | -0.042 | - | - | 1,389,357 | `run5_scan_order.rst` |
+| run5 | as above | global route, stopped with congestion (GRT-0116) | - | - | - | 12,721 | - | - | `run5_scan_order.rst` |
+| run6 | run5's placement, rebuffer chains removed | clock tree, repaired (stopped in global route) | -0.898 | -5.78 | -0.042 | - | - | 1,389,054 | `run5_scan_order.rst` |
+| run7 | as run6, timing-driven placement | clock tree, repaired | +0.004 | 0.000 | -0.051 | - | - | 1,381,720 | `run5_scan_order.rst` |
+| run7 | as above, 709 mouth buffers | global route, before repair | - | - | - | 12,957 | - | - | `run5_scan_order.rst` |
+| run7 | as above | repair at global route, ended after over an hour without a database | - | - | - | - | - | - | `run5_scan_order.rst` |
 | ci | landed RTL | global placement, early sign-off, floorplan check | - | - | - | - | - | - | `run2_pipelined_placement.rst` |
