@@ -24,4 +24,8 @@ something have a record beside this table.
 | run7 | as run6, timing-driven placement | clock tree, repaired | +0.004 | 0.000 | -0.051 | - | - | 1,381,720 | `run5_scan_order.rst` |
 | run7 | as above, 709 mouth buffers | global route, before repair | - | - | - | 12,957 | - | - | `run5_scan_order.rst` |
 | run7 | as above | repair at global route, ended after over an hour without a database | - | - | - | - | - | - | `run5_scan_order.rst` |
+| run8 | run7's tree, no repair at global route | global route, stopped in the first incremental route (GRT-0116) | - | - | - | 12,957 | - | - | `run8_route.rst` |
+| run9 | channel interiors blocked | clock tree, repaired | -1.018 | -3.59 | +0.038 | - | - | 1,421,524 | `run8_route.rst` |
+| run9 | as above | global route, stopped at iteration 15 of 30 | - | - | - | 58,318 | - | - | `run8_route.rst` |
+| run10 | as run7; adjustments 0.3, 0.2, 0.1, 0.1; no mouth buffers | global route, before repair | - | - | - | 5,579 | - | - | `run8_route.rst` |
 | ci | landed RTL | global placement, early sign-off, floorplan check | - | - | - | - | - | - | `run2_pipelined_placement.rst` |
