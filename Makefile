@@ -83,6 +83,8 @@ check-targets:
 # parasitics that sign-off extracted. Every step runs, and any failure fails
 # the target at the end.
 SIGNOFF_OUT := build/signoff/callington_cov
+# SIGNOFF_ARGS=--record writes runs/signoff.csv from the run, to be committed
+SIGNOFF_ARGS ?=
 
 .PHONY: own-checks
 
@@ -91,7 +93,7 @@ $(FLOW_RESULTS)/6_final.gds:
 
 signoff: $(FLOW_RESULTS)/6_final.gds
 	status=0; \
-	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) || status=1; \
+	signoff run $(CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) || status=1; \
 	slow=$$(find $(SIGNOFF_OUT) -name '*.spef' -path '*slow*' | head -n 1); \
 	fast=$$(find $(SIGNOFF_OUT) -name '*.spef' -path '*fast*' | head -n 1); \
 	if [ -z "$$slow" ] || [ -z "$$fast" ]; then echo "signoff: no extracted parasitics under $(SIGNOFF_OUT)"; status=1; fi; \

@@ -107,6 +107,11 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # reroutes are bounded so that the run reaches GDS and a sign-off verdict.
 export DETAILED_ROUTE_END_ITERATION = 12
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 1
+# With overflow left in the global route, each round of the stock antenna
+# repair at global route reroutes the whole overflowed set: run10 spent over
+# 20 minutes in its second round after 138 diodes. Antennas are repaired once
+# after detailed routing instead, on the real wires.
+export SKIP_ANTENNA_REPAIR = 1
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 
 export SKIP_REPORT_METRICS = 1

@@ -92,3 +92,9 @@ the lower adjustments and without mouth buffers::
    [INFO GRT-0018] Total wirelength: 6926702 um
 
 The overflow fell from 12,957 to 5,579 and the wirelength from 7.99 to 6.93 m.
+
+The stock antenna repair at global route then found 324 violations, inserted
+138 diodes and spent over 20 minutes in its second round without a line of
+output, since each round reroutes the whole overflowed set. run10 was
+restarted from the tree with that repair left out (SKIP_ANTENNA_REPAIR); the
+antennas are repaired once after detailed routing, on the real wires.

@@ -168,11 +168,23 @@ module four_state_tb;
         repeat (RESET_CYCLES) @(posedge hclk);
         checking = 1'b1;
 
-        // ahb-lite releases hresetn just after an hclk edge, the core reset has no such rule
-        #1;
-        hresetn = 1'b1;
-        #(CORE_PERIOD * 2.3);
-        core_rst_n = 1'b1;
+        // ahb-lite releases hresetn just after an hclk edge, the core reset has no
+        // such rule; +core_first releases the core reset first and hresetn
+        // three hclk cycles later
+        if ($test$plusargs("core_first")) begin
+            $display("INFO core_rst_n released first");
+            #(CORE_PERIOD * 0.3);
+            core_rst_n = 1'b1;
+            repeat (3) @(posedge hclk);
+            #1;
+            hresetn = 1'b1;
+        end else begin
+            $display("INFO hresetn released first");
+            #1;
+            hresetn = 1'b1;
+            #(CORE_PERIOD * 2.3);
+            core_rst_n = 1'b1;
+        end
         repeat (IDLE_CYCLES) @(posedge hclk);
 
         // register reads, then a start at N = 1 with k = 0 and snapshot traffic

@@ -23,11 +23,16 @@ iverilog -g2012 -DFUNCTIONAL -s four_state_tb -o "$build/four_state.vvp" \
     "${files[@]}" > "$build/iverilog.log" 2>&1 \
     || { grep -v sorry "$build/iverilog.log" | tail -20; echo "FOUR-STATE FAIL: iverilog"; exit 1; }
 
-status=0
-timeout 600 vvp -n "$build/four_state.vvp" > "$build/four_state.log" 2>&1 || status=$?
-grep -E '^(INFO|ERROR|FOUR-STATE)' "$build/four_state.log" || true
-verdict=$(grep '^FOUR-STATE' "$build/four_state.log" | tail -n 1 || true)
-if [ "$status" -ne 0 ] || [ "$verdict" != "FOUR-STATE PASS" ]; then
-    [ -n "$verdict" ] || echo "FOUR-STATE FAIL: simulation ended with status $status and no verdict"
-    exit 1
-fi
+# both release orders of the two resets, which are asserted together
+failed=0
+for order in hclk_first core_first; do
+    status=0
+    timeout 600 vvp -n "$build/four_state.vvp" "+$order" > "$build/four_state_$order.log" 2>&1 || status=$?
+    grep -E '^(INFO|ERROR|FOUR-STATE)' "$build/four_state_$order.log" || true
+    verdict=$(grep '^FOUR-STATE' "$build/four_state_$order.log" | tail -n 1 || true)
+    if [ "$status" -ne 0 ] || [ "$verdict" != "FOUR-STATE PASS" ]; then
+        [ -n "$verdict" ] || echo "FOUR-STATE FAIL: $order ended with status $status and no verdict"
+        failed=1
+    fi
+done
+exit $failed

@@ -44,7 +44,7 @@ figure.
 | raw dump at N = 1 | 288 cycles | 141 | `tests/unit/backend/run.sh` |
 | line and branch coverage | 90% / 90% | 99.59% (1,952 of 1,960) / 98.67% (815 of 826) | bench-ci |
 | mutants (all / control) | 85% / 70% | 93.3% (28 of 30) / 90% (18 of 20) | bench-ci |
-| no control output unknown after reset | - | pass, both resets asserted together only | `make four-state` |
+| no control output unknown after reset | - | pass, both resets asserted together and released in either order | `make four-state` |
 | cells at synthesis (plan 31,000, LANES = 8) | 93,000 (1.5 x 62,000) | 67,930 without buffers and ties | CI |
 | starting utilization and aspect | 52%, about 2:1 | 52.0%, 1.99 (core 2,709.60 x 1,360.80 um) | CI |
 | setup after the clock tree, slow corner, 7.23 ns | 0 | +0.004 ns (TNS 0) | run7 |
@@ -79,8 +79,8 @@ Known weaknesses of the checks:
   gated), 4 (the correlator lane's operand-valid flag without reset, held low
   by the loads through the reset of at least four cycles) and 13 (the engine's
   multiply-accumulate clock gate held open, which costs only power).
-- The four-state simulation asserts both resets together; the orders with one
-  reset released first are run only in the two-state bench.
+- The four-state simulation asserts both resets together; a reset of one
+  domain alone while the other runs is exercised only in the two-state bench.
 - No SRAM pin has an antenna diode of its own, and the macro's abstract has no
   antenna figures, so `signoff`'s antenna check cannot see those nets.
 
@@ -101,7 +101,7 @@ Verilog, KLayout and Python 3 with NumPy.
 | `make four-state` | Icarus simulation with the kit's cell and SRAM models: no control output unknown after reset |
 | `make place`, `make cts`, `make route`, `make final` | the flow stages in `build/flow` |
 | `make placed-timing` | setup at the slow corner on the placed database after a scratch repair, at 7.23 and 6.94 ns |
-| `make signoff` | the flow to GDS, `signoff run signoff/callington_cov.toml` in both modes and corners, then the own checks on the final netlist with the extracted parasitics |
+| `make signoff` | the flow to GDS, `signoff run signoff/callington_cov.toml` in both modes and corners, then the own checks on the final netlist with the extracted parasitics; `SIGNOFF_ARGS=--record` writes `runs/signoff.csv` |
 | `make scan-shift` | shifts a pattern through every scan chain of the final netlist (Verilator, cells from Liberty) |
 | `make flat-timing` | flat timing of the final netlist in OpenSTA, both modes, both corners |
 | `make check-targets` | the targets that `signoff` does not measure: utilization, the SRAM clock offset, clock skew and insertion delay at the port registers, clock slew at every corner |
