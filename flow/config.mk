@@ -103,15 +103,17 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_ste
 # for runs in the post-route hook instead, within one incremental route.
 export SKIP_INCREMENTAL_REPAIR = 1
 # The first pass carries global-route overflow over the SRAMs into detailed
-# routing, which then cannot converge there: its iterations and the antenna
-# reroutes are bounded so that the run reaches GDS and a sign-off verdict.
-export DETAILED_ROUTE_END_ITERATION = 12
-export MAX_REPAIR_ANTENNAS_ITER_DRT = 1
+# routing, which then cannot converge there. In run10 the violations fell from
+# 45,919 to 3,694 in the first five iterations (36 minutes) and only to 3,338
+# in the next six (47 minutes, 21 of them in the last), so routing stops after
+# iteration 5 and the run reaches GDS and a sign-off verdict.
+export DETAILED_ROUTE_END_ITERATION = 5
 # With overflow left in the global route, each round of the stock antenna
-# repair at global route reroutes the whole overflowed set: run10 spent over
-# 20 minutes in its second round after 138 diodes. Antennas are repaired once
-# after detailed routing instead, on the real wires.
+# repair at global route reroutes the whole overflowed set (over 20 minutes in
+# its second round in run10), and after detailed routing each round reruns
+# every routing iteration. Antennas are left to sign-off's count on this pass.
 export SKIP_ANTENNA_REPAIR = 1
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 
 export SKIP_REPORT_METRICS = 1

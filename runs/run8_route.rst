@@ -98,3 +98,28 @@ The stock antenna repair at global route then found 324 violations, inserted
 output, since each round reroutes the whole overflowed set. run10 was
 restarted from the tree with that repair left out (SKIP_ANTENNA_REPAIR); the
 antennas are repaired once after detailed routing, on the real wires.
+
+Detailed routing of run10 with 12 iterations allowed (8 threads)::
+
+   iteration    0       1       2      3      4      5      6      7      8      9     10
+   violations 45,919  18,441  16,613  4,400  3,694  3,568  3,495  3,432  3,401  3,366  3,338
+   minutes       11      8       8      5      3      6      3      2      6      9     21
+
+The violations that remain lie where the global route left overflow, and the
+later iterations, which search wider, grew slower without clearing them. The
+run was stopped in the twelfth iteration, since the antenna round that follows
+reruns every iteration. It was restarted from the global route with five
+iterations and no antenna round, so that the first pass reaches GDS and a
+whole sign-off run.
+
+With routing ended after iteration 5, run10 reached GDS with 3,568 violations
+(the router's own count), 5.38 m of wire and 614,034 vias::
+
+   Viol/Layer      Metal2 Metal3 Metal4   Via4 Metal5
+   Cut Spacing          0      0      0     76      0
+   Metal Spacing       78      4    398      0     73
+   Short               46     20   2721      0    152
+
+Most are Metal4 shorts to the supply pins of the SRAMs, where the global route
+had crossed the macros. The whole sign-off run on this database is recorded in
+``runs/run10_signoff.rst``.

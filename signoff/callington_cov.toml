@@ -1,5 +1,8 @@
 include = "signoff/callington_cov.limits.toml"
 design = "design.json"
+# a flat block of 90,000 cells and ten SRAMs on 3.8 mm2: every tool gets four
+# times its stock time-out
+patience = 4
 
 [files]
 synth = "build/flow/results/ihp-sg13g2/callington_cov/base/1_2_yosys.v"
@@ -43,6 +46,17 @@ what = "unread_input"
 names = ["hwdata[12]", "hwdata[13]", "hwdata[14]", "hwdata[15]", "hwdata[18]", "hwdata[19]", "hwdata[20]", "hwdata[21]", "hwdata[22]", "hwdata[23]", "hwdata[27]", "hwdata[28]", "hwdata[29]", "hwdata[30]", "hwdata[31]"]
 reason = "these write-data bits fall on reserved register fields"
 
+# constant outputs
+[[allow]]
+what = "constant_output"
+names = ["hrdata[15]", "hrdata[20]", "hrdata[21]", "hrdata[23]", "hrdata[27]", "hrdata[28]", "hrdata[29]", "hrdata[31]"]
+reason = "read-data bits that are reserved in every register and zero in the identification word"
+
+[[allow]]
+what = "constant_output"
+names = ["hresp"]
+reason = "the slave answers every transfer with OKAY, as the specification states (AHB-Lite slave)"
+
 # configuration and status handshakes
 [[crossing]]
 scheme = "synchroniser"
@@ -60,6 +74,15 @@ from = ["u_cfg_sync.hold_*", "u_cfg_sync.status_hold"]
 reason = "held stable from before the request rises until the acknowledge returns, and loaded on the other side only through a clock gate enabled from the synchronized request"
 
 # asynchronous resets
+# Entries match in order, so the bus-facing registers come before the reset
+# synchronizer's entry.
+[[crossing]]
+scheme = "other"
+from = ["hresetn"]
+to = ["u_ahb_regs.phase_active", "u_ahb_regs.hreadyout", "u_ahb_regs.hrdata*"]
+modes = ["func"]
+reason = "AHB-Lite releases HRESETn synchronously to HCLK, so the address-phase, ready and read-data registers take it directly (specification, AHB-Lite slave); every other hclk register is reset through the synchronizer"
+
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "hresetn"]

@@ -9,7 +9,7 @@ out with up to two interferer directions projected out. It is one flat block in
 IHP SG13G2 with ten 256x64 SRAMs, built for 138.24 MHz (base revision) and to
 be raised to 144 MHz by timing ECO on the routed base database.
 
-![placed layout](doc/layout.png)
+![routed layout of run10, the first pass](doc/layout.png)
 
 The specification is in `doc/` (reStructuredText): `plan.rst` (floorplan,
 clocking, sizes and margins), `interface.rst` (ports, registers, resets),
@@ -21,7 +21,11 @@ clocking, sizes and margins), `interface.rst` (ports, registers, resets),
 The figures below come from the runs named in each row; runs are listed in
 `runs/README.md`. "bench-ci" is `make bench-ci` (`signoff run --only
 lock,design,bench,mutants,coverage`) on the RTL of commit 2eaa36b, which this
-README's commit keeps. run7 is the flow of commit b033e6e on that RTL.
+README's commit keeps. run7 is the flow of commit b033e6e on that RTL. run10
+is `make signoff SIGNOFF_ARGS=--record` with the flow of the commit that added
+`runs/run10_signoff.rst`: run7's placement and tree, routed to GDS and judged
+by one whole `signoff` run in both modes (func, shift) at the slow, typical and
+fast corners, followed by the own checks.
 
 The RTL is frozen, and the frozen outline is stated in the specification
 (`doc/plan.rst`, Floorplan): core 2,709.60 x 1,360.80 um, die 2,729.76 x
@@ -29,10 +33,18 @@ The RTL is frozen, and the frozen outline is stated in the specification
 SRAMs at 52.0% starting utilization. Later RTL changes need a reason from a
 report, a review finding or a failing test.
 
-Nothing is signed off yet. The block has a tree that meets setup at the base
-clock (run7), but no routed database has been judged by a whole `signoff` run,
-so every layout and sign-off item stays open in `signoff/pending` with its
-figure.
+Nothing is signed off. run10 is a first pass, routed with overflow left in the
+global route: its verdict is SIGNOFF FAIL, and every miss stands in
+`signoff/pending` with its figure. The function, logic and constraint checks
+pass on its final netlist (bench, coverage, mutants, size, equivalence with the
+synthesized netlist and with the RTL, structure and crossings after the two
+listings below, sdc, constrained, exceptions), as do placement, macros, grid,
+parasitics, corners, power and IR drop. The misses are routing, LVS shorts,
+antennas, slack, clocks, electrical rules, one gate-level run and the DRC deck
+(`runs/run10_signoff.rst`). The structure and crossings checks failed in run10
+on nine constant read-data outputs and on the AHB-Lite reset taken directly by
+the bus registers; both are now listed with their reasons, and the two checks
+pass on run10's netlist (`signoff run --only structure,crossings`).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -42,19 +54,22 @@ figure.
 | rotation, first pivot read to first rotated write | 100 cycles | 82 | `tests/unit/engine/run.sh` |
 | projection of one dump under engine load | 10,368 cycles | 5,514 | `tests/unit/backend/run.sh` |
 | raw dump at N = 1 | 288 cycles | 141 | `tests/unit/backend/run.sh` |
-| line and branch coverage | 90% / 90% | 99.59% (1,952 of 1,960) / 98.67% (815 of 826) | bench-ci |
-| mutants (all / control) | 85% / 70% | 93.3% (28 of 30) / 90% (18 of 20) | bench-ci |
+| line and branch coverage | 90% / 90% | 99.59% (1,952 of 1,960) / 98.67% (815 of 826) | bench-ci, run10 |
+| mutants (all / control) | 85% / 70% | 93.3% (28 of 30) / 90% (18 of 20) | bench-ci, run10 |
 | no control output unknown after reset | - | pass, both resets asserted together and released in either order | `make four-state` |
+| gate-level bench, synthesized and final netlists | every run passes | 22 of 24; `backpressure` fails from random start seed3 on both | run10 |
 | cells at synthesis (plan 31,000, LANES = 8) | 93,000 (1.5 x 62,000) | 67,930 without buffers and ties | CI |
 | starting utilization and aspect | 52%, about 2:1 | 52.0%, 1.99 (core 2,709.60 x 1,360.80 um) | CI |
-| setup after the clock tree, slow corner, 7.23 ns | 0 | +0.004 ns (TNS 0) | run7 |
-| hold after the clock tree, fast corner | 0 | -0.051 ns (TNS -0.313 ns) | run7 |
+| setup after the clock tree, slow corner, 7.23 ns | 0 | +0.004 ns (TNS 0) | run7, repeated in run10 |
+| hold after the clock tree, fast corner | 0 | -0.051 ns (TNS -0.313 ns) | run7, repeated in run10 |
 | utilization after the tree | - | 62.7% (1,381,720 um² of cells) | run7 |
-| setup and hold at both corners, routed | 0 | open: no routed database judged | - |
-| routing overflow at global route | 0 | 12,957, over the SRAM bodies (90,411 in run3) | run7 (run3) |
-| static IR drop | 3% a rail | open | - |
-| DRC, LVS, antennas | clean | open | - |
-| ECO revision at 144 MHz, at most 4% of instances | - | open: no routed base | - |
+| routing overflow at global route | 0 | 5,579, over the SRAM bodies (12,957 in run7) | run10 (run7) |
+| detailed-route violations | 0 | 3,568 after iteration 5, 2,721 of them Metal4 shorts | run10 |
+| setup, routed, slow corner, 7.23 ns | 0 | -4.487 ns (192 endpoints, TNS -115 ns) | run10 |
+| hold, routed, worst corner | 0 | -1.197 ns slow, -1.033 ns fast (378 endpoints) | run10 |
+| static IR drop | 3% a rail | pass, each rail fed at its 108 TopMetal1 pin shapes | run10 |
+| DRC, LVS, antennas | clean | LVS 26 shorts, 259 antenna nets; DRC in `runs/run10_signoff.rst` | run10 |
+| ECO revision at 144 MHz, at most 4% of instances | - | open: no clean routed base | - |
 
 The cell count is more than twice the plan's 31,000. LANES = 8 is the lowest
 lane count that keeps the 18-cycle frame (six lanes give 24 cycles), so the
@@ -64,11 +79,16 @@ in the eight lanes (about 2,500 cells each), the multiply-accumulate (about
 mapping builds as ripple chains, and in the pipeline registers added for
 6.94 ns.
 
-Open work, in order: the routed database and its whole `signoff` run in both
-modes with the own checks (`make signoff`); the global-route overflow over the
-SRAM bodies; u_eig's SRAM clock, only 0.005 ns early where the others are
-about 0.6 ns early (run7); the fast-corner hold after the tree; then the ECO
-rounds to 144 MHz.
+Open work, in order: the global-route overflow over the SRAM bodies, which
+three attempts have not cleared (run4's soft blockages at the channel mouths,
+run7's mouth buffers, run9's empty channel interiors; run10's lower layer
+adjustments halved it), and whose cause is the logic that the placer puts in
+the east channels and the nets from there across the column; then detailed
+routing to zero violations with antenna repair; timing repair on routed
+parasitics (hold on the lane-to-bank paths, setup on the bank's dump path);
+the two lane clock-gate roots with a fanout of 32; u_eig's SRAM clock, only
+0.005 ns early where the others are about 0.6 ns early (run7); the gate-level
+`backpressure` run from seed3; then the ECO rounds to 144 MHz.
 
 Known weaknesses of the checks:
 

@@ -28,4 +28,5 @@ something have a record beside this table.
 | run9 | channel interiors blocked | clock tree, repaired | -1.018 | -3.59 | +0.038 | - | - | 1,421,524 | `run8_route.rst` |
 | run9 | as above | global route, stopped at iteration 15 of 30 | - | - | - | 58,318 | - | - | `run8_route.rst` |
 | run10 | as run7; adjustments 0.3, 0.2, 0.1, 0.1; no mouth buffers | global route, before repair | - | - | - | 5,579 | - | - | `run8_route.rst` |
+| run10 | as above | detailed route ended after iteration 5; GDS; whole sign-off (FAIL) | -4.487 | -115 | -1.197 | 5,579 | 3,568 | 1,381,720 after the tree | `run10_signoff.rst` |
 | ci | landed RTL | global placement, early sign-off, floorplan check | - | - | - | - | - | - | `run2_pipelined_placement.rst` |
