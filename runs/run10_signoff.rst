@@ -68,3 +68,43 @@ Diagnosis and what followed
 * gatesim: the backpressure run fails from one random start in both netlists
   and passes in RTL simulation; it is open, not yet diagnosed.
 * The pending rows under which nothing failed were removed.
+
+Own checks
+----------
+
+Run on run10's final netlist and database with the parasitics that sign-off
+extracted (``make own-checks``):
+
+.. code-block:: text
+
+   scan shift: PASS, 5344 steps of shift
+     chains 0 to 5 of 1,302 flops, chain 6 of 1,297, chain 7 of 111
+   mode   corner  result  setup WNS  setup TNS  hold WNS  hold TNS
+   func   slow    FAIL     -4.487   -114.984    -1.197   -55.385
+   func   fast    FAIL      2.776      0.000    -1.033  -110.111
+   shift  slow    FAIL     15.615      0.000    -1.197   -55.378
+   shift  fast    FAIL     18.258      0.000    -1.033  -110.113
+   (438 drivers unannotated in each SPEF)
+   utilization, standard cells without fill and SRAMs   62.9%
+   core_clk insertion delay, slow      2.950 ns (2.154 to 4.493), spread 2,339 ps
+   hclk insertion delay, slow          0.740 ns (0.720 to 0.754), spread 33 ps
+   SRAM clock early, slow              u_eig 0.056 ns; u_ct0, u_ct1 0.79 ns;
+                                       u_ct2, u_ct3, u_proj 1.10 ns;
+                                       u_bank0, u_bank1 1.18 ns;
+                                       u_bank2, u_bank3 1.35 ns (plan: 0.5 to 1.0)
+   clock-path slew                     1,786 ps at the u_eig SRAM clock buffer
+   FOUR-STATE PASS in both reset release orders
+
+Flat timing gives sign-off's slack. After routing, the SRAM clock taps that
+met the plan after the tree have drifted outside it on eight of the ten
+macros, and the u_eig tap is driven through a long wire (1,786 ps of slew),
+which the tap choice in the clock script does not weigh.
+
+DRC
+---
+
+The kit's deck ran in parts. The front-end, well and three of the extra parts
+found nothing; the back-end part found 361 violations, all spacing and
+enclosure on the routing layers where detailed routing left its shorts::
+
+   M4.b 159   M4.e 68   M2.b 50   V4.b 41   M5.b 38   M3.b 3   M5.e 2
