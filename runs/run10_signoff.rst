@@ -13,7 +13,8 @@ decisions that led to it are in ``run8_route.rst``.
 Verdict
 -------
 
-SIGNOFF FAIL. The lines of the run, shortened:
+The verdict is a fail (see the end of this record for the deck's latch-up
+parts). The lines of the run, shortened:
 
 .. code-block:: text
 
@@ -108,3 +109,8 @@ found nothing; the back-end part found 361 violations, all spacing and
 enclosure on the routing layers where detailed routing left its shorts::
 
    M4.b 159   M4.e 68   M2.b 50   V4.b 41   M5.b 38   M3.b 3   M5.e 2
+
+The two latch-up parts of the deck (the LU.c rules) had run for 130 minutes
+without a result when this record was written, so the run had not yet printed
+its verdict line nor written ``runs/signoff.csv``. The verdict cannot be better
+than FAIL, since checks above already failed.
