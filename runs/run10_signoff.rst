@@ -13,8 +13,7 @@ decisions that led to it are in ``run8_route.rst``.
 Verdict
 -------
 
-The verdict is a fail (see the end of this record for the deck's latch-up
-parts). The lines of the run, shortened:
+SIGNOFF FAIL. The lines of the run, shortened:
 
 .. code-block:: text
 
@@ -105,12 +104,21 @@ DRC
 ---
 
 The kit's deck ran in parts. The front-end, well and three of the extra parts
-found nothing; the back-end part found 361 violations, all spacing and
+found nothing; the back-end part found 361 markers, all spacing and
 enclosure on the routing layers where detailed routing left its shorts::
 
    M4.b 159   M4.e 68   M2.b 50   V4.b 41   M5.b 38   M3.b 3   M5.e 2
 
-The two latch-up parts of the deck (the LU.c rules) had run for 130 minutes
-without a result when this record was written, so the run had not yet printed
-its verdict line nor written ``runs/signoff.csv``. The verdict cannot be better
-than FAIL, since checks above already failed.
+The latch-up parts of the deck found nothing after 154 minutes (the drc check
+took 9,261 s). The deck's own count of the back-end violations is 360 (M4.b
+158). The run ended::
+
+   figures: ... cell_area_um2=1.3872e+06 wire_length_um=5.3759e+06 power_mw=146.28
+   period_ns=7.2338 setup_slack_ns=-4.4871 hold_slack_ns=-1.197 ...
+   SIGNOFF FAIL callington_cov (not signed off): 10 passed; failed: equiv, rtl,
+   placement, macros, grid, power, ir, corners, parasitics, record; open:
+   gatesim, structure, crossings, routing, antenna, drc, lvs, slack, clocks,
+   electrical; not applicable: frozen, rebuilt, levels, faults
+
+and wrote 15 figures to ``runs/signoff.csv``. The checks under "failed" failed
+only on pending rows under which nothing failed; those rows are removed.

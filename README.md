@@ -34,8 +34,7 @@ SRAMs at 52.0% starting utilization. Later RTL changes need a reason from a
 report, a review finding or a failing test.
 
 Nothing is signed off. run10 is a first pass, routed with overflow left in the
-global route: its checks fail (the latch-up parts of the DRC deck had not
-finished when this was written), and every miss stands in
+global route: its verdict is SIGNOFF FAIL, and every miss stands in
 `signoff/pending` with its figure. The function, logic and constraint checks
 pass on its final netlist (bench, coverage, mutants, size, equivalence with the
 synthesized netlist and with the RTL, structure and crossings after the two
@@ -68,8 +67,9 @@ pass on run10's netlist (`signoff run --only structure,crossings`).
 | detailed-route violations | 0 | 3,568 after iteration 5, 2,721 of them Metal4 shorts | run10 |
 | setup, routed, slow corner, 7.23 ns | 0 | -4.487 ns (192 endpoints, TNS -115 ns) | run10 |
 | hold, routed, worst corner | 0 | -1.197 ns slow, -1.033 ns fast (378 endpoints) | run10 |
+| power on the bench workload | - | 146.28 mW | run10 |
 | static IR drop | 3% a rail | pass, each rail fed at its 108 TopMetal1 pin shapes | run10 |
-| DRC, LVS, antennas | clean | DRC 361 back-end violations (the latch-up parts of the deck in `runs/run10_signoff.rst`), LVS 26 shorts, 259 antenna nets | run10 |
+| DRC, LVS, antennas | clean | DRC 360 back-end violations (latch-up clean), LVS 26 shorts, 259 antenna nets | run10 |
 | ECO revision at 144 MHz, at most 4% of instances | - | open: no clean routed base | - |
 
 The cell count is more than twice the plan's 31,000. LANES = 8 is the lowest

@@ -30,3 +30,7 @@ something have a record beside this table.
 | run10 | as run7; adjustments 0.3, 0.2, 0.1, 0.1; no mouth buffers | global route, before repair | - | - | - | 5,579 | - | - | `run8_route.rst` |
 | run10 | as above | detailed route ended after iteration 5; GDS; whole sign-off (FAIL) | -4.487 | -115 | -1.197 | 5,579 | 3,568 | 1,381,720 after the tree | `run10_signoff.rst` |
 | ci | landed RTL | global placement, early sign-off, floorplan check | - | - | - | - | - | - | `run2_pipelined_placement.rst` |
+
+`signoff.csv` holds the main figures of the last whole sign-off run, written
+by `signoff` itself through `make signoff SIGNOFF_ARGS=--record` (run10); the
+record check compares each later whole run with it.
