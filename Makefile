@@ -5,6 +5,7 @@ CONFIG := signoff/callington_cov.toml
 
 include flow/flow.mk
 include eco/eco.mk
+include handoff/handoff.mk
 
 .PHONY: all ci bench mutants coverage four-state unit model early check-floorplan signoff clean
 

@@ -5,15 +5,68 @@ The beamformer chip carries sixteen ``callington_cov`` blocks, each fed by the
 chip's data router through abutted pins on its north edge and configured over
 the chip's AHB-Lite fabric from its west edge.
 
-Views
------
+Hand-off views
+--------------
 
-``make views`` writes the hand-off views of a revision under ``build/views/``:
-GDS, LEF abstract, Liberty timing views for the slow, typical and fast corners
-(each written in a session of its own, because a session with several corners
-loaded gives every view the slow clock-to-output), the final netlist, SPEF for
-each corner and the SDC of each mode. The chip's flat timing must read each
-corner's SPEF with the matching netlist.
+``make handoff`` writes the views of both revisions, the base at 7.23379 ns
+under ``build/handoff/base/`` and the ECO revision at 6.94444 ns under
+``build/handoff/eco/``. ``make handoff-base`` writes the base alone. Each view
+is written from the revision's final database or copied from its sign-off
+run, and a revision whose database or sign-off parasitics are missing stops
+the target. None of the views is kept in the repository.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - View
+     - How it is made
+   * - ``callington_cov.gds``
+     - layout
+     - the flow's final GDS, copied
+   * - ``callington_cov.lef``
+     - abstract
+     - ``write_abstract_lef -bloat_occupied_layers``, which obstructs Metal1 to
+       TopMetal1 over the whole block
+   * - ``callington_cov_slow_1p08V_125C.lib``,
+       ``callington_cov_fast_1p32V_m40C.lib``
+     - timing models
+     - ``write_timing_model`` in a session of its own for each corner, with that
+       corner's sign-off SPEF and the functional SDC without its driving cells
+   * - ``callington_cov.v``
+     - netlist
+     - ``write_verilog`` without fill, decap and antenna cells
+   * - ``callington_cov_power.v``
+     - netlist with supplies
+     - the same, with ``VDD`` and ``VSS`` connected
+   * - ``callington_cov_slow_1p08V_125C.spef``,
+       ``callington_cov_fast_1p32V_m40C.spef``
+     - parasitics
+     - sign-off's extraction, copied
+   * - ``callington_cov_func.sdc``, ``callington_cov_shift.sdc``
+     - constraints by mode
+     - ``write_sdc`` after the mode's SDC is read with the clock tree built and
+       the slow corner loaded
+   * - ``callington_cov_pins.csv``
+     - pin order
+     - pin, direction, edge, centre in um and layer of every signal pin, read
+       from the database and sorted along each edge (south to north on the west
+       edge, west to east on the north edge)
+
+Each timing model is written with only its own corner loaded. With both
+corners in one session, the fast model of the base took the slow corner's
+clock-to-output (2.82 ns against 1.24 ns at ``cov_valid``), which would hide
+hold misses at the chip. The driving cells are removed from the functional SDC
+first, because ``write_timing_model`` would count the clock port's driver into
+every arc. The removal fails when it finds no ``set_driving_cell`` line, so
+that a change of the SDC is noticed.
+
+The clock-to-output arcs are the late paths of each corner without the SDC's
+5% derate, so the chip's own derate applies to them. They include the block's insertion delay of
+``core_clk`` and ``hclk``, which the models also give as minimum and maximum
+clock tree paths. The chip must time the models with propagated clocks,
+because an ideal clock takes that delay off every output arc. The chip's flat
+timing must read each corner's SPEF with the matching netlist.
 
 Pins
 ----

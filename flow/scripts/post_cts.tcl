@@ -1,10 +1,12 @@
 source $::env(FLOW_DIR)/scripts/clock_fanout.tcl
+source $::env(FLOW_DIR)/scripts/clock_channel_trees.tcl
 
 # Port budgets count from the mean arrival of the built tree, so the SDC is
 # read again now that the tree exists, and timing is repaired only after that.
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC_FILE)
 source $::env(FLOW_DIR)/scripts/sram_clock.tcl
+source $::env(FLOW_DIR)/scripts/scan_ports.tcl
 estimate_parasitics -placement
 
 repair_timing_helper

@@ -14,3 +14,5 @@ foreach inst [[ord::get_db_block] getInsts] {
     lappend ::sram_clock_nets [list [$inst getName] [[$iterm getNet] getName]]
     $iterm disconnect
 }
+
+source $::env(FLOW_DIR)/scripts/clock_gates.tcl
