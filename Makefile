@@ -60,8 +60,10 @@ $(FLOW_RESULTS)/3_place.odb:
 # own netlist and layout checks on the finished database
 # SLOW_SPEF and FAST_SPEF take the parasitics that sign-off extracts. Without
 # them, the target check estimates wires from placement.
-NETLIST ?= $(FLOW_RESULTS)/6_final.v
-DATABASE ?= $(FLOW_RESULTS)/6_final.odb
+FINAL_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/callington_cov/repair
+NETLIST ?= $(FINAL_RESULTS)/6_final.v
+DATABASE ?= $(FINAL_RESULTS)/6_final.odb
+NETCHECK ?= build/netcheck
 SLOW_SPEF ?=
 FAST_SPEF ?=
 CHECK_THREADS ?= 4
@@ -70,32 +72,52 @@ CHECK_SPEF = $(if $(SLOW_SPEF),--spef slow=$(SLOW_SPEF)) $(if $(FAST_SPEF),--spe
 .PHONY: scan-shift check-targets
 
 scan-shift:
-	bash tests/scan_shift/run.sh $(NETLIST) $(CURDIR)/build/netcheck/scan_shift
+	bash tests/scan_shift/run.sh $(NETLIST) $(CURDIR)/$(NETCHECK)/scan_shift
 
 check-targets:
-	$(PYTHON) scripts/check_targets.py $(DATABASE) build/netcheck/check_targets $(CHECK_SPEF) --threads $(CHECK_THREADS)
+	$(PYTHON) scripts/check_targets.py $(DATABASE) $(NETCHECK)/check_targets $(CHECK_SPEF) --threads $(CHECK_THREADS)
 
 # whole sign-off
-# The flow is run to GDS, the sign-off command judges it in both modes, and
-# the own checks then run on the final netlist and database with the
-# parasitics that sign-off extracted. Every step runs, and any failure fails
-# the target at the end.
+# The flow is run to GDS, sign-off extracts the base's parasitics, and the
+# routed repair stage works on them. Sign-off then judges the repaired base in
+# both modes, and the own checks run on its netlist and database with the
+# parasitics that sign-off extracted. The ECO rounds at 144 MHz start from
+# that database, and the ECO revision is judged by its own configuration and
+# the same own checks. Every step runs, and any failure fails the target at
+# the end.
 SIGNOFF_OUT := build/signoff/callington_cov
+SIGNOFF_BASE_OUT := build/signoff/callington_cov_base
+ECO_CONFIG := signoff/callington_cov_eco.toml
+SIGNOFF_ECO_OUT := build/signoff/callington_cov_eco
 # SIGNOFF_ARGS=--record writes runs/signoff.csv from the run, to be committed
 SIGNOFF_ARGS ?=
 
-.PHONY: own-checks
+.PHONY: own-checks signoff-eco
 
 $(FLOW_RESULTS)/6_final.gds:
 	$(MAKE) final
 
+spef_of = $$(find $(1) -name '*.spef' -path '*$(2)*' | head -n 1)
+
 signoff: $(FLOW_RESULTS)/6_final.gds
 	status=0; \
+	signoff run $(CONFIG) -j $(SIGNOFF_CORES) -D variant=base --only parasitics --out $(SIGNOFF_BASE_OUT) || status=1; \
+	$(MAKE) repair REPAIR_PARASITICS=$(SIGNOFF_BASE_OUT)/parasitics || status=1; \
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) || status=1; \
-	slow=$$(find $(SIGNOFF_OUT) -name '*.spef' -path '*slow*' | head -n 1); \
-	fast=$$(find $(SIGNOFF_OUT) -name '*.spef' -path '*fast*' | head -n 1); \
+	slow=$(call spef_of,$(SIGNOFF_OUT),slow); fast=$(call spef_of,$(SIGNOFF_OUT),fast); \
 	if [ -z "$$slow" ] || [ -z "$$fast" ]; then echo "signoff: no extracted parasitics under $(SIGNOFF_OUT)"; status=1; fi; \
 	$(MAKE) -k own-checks SLOW_SPEF=$$slow FAST_SPEF=$$fast || status=1; \
+	$(MAKE) signoff-eco || status=1; \
+	exit $$status
+
+signoff-eco:
+	status=0; \
+	$(MAKE) eco || status=1; \
+	signoff run $(ECO_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out $(SIGNOFF_ECO_OUT) || status=1; \
+	slow=$(call spef_of,$(SIGNOFF_ECO_OUT),slow); fast=$(call spef_of,$(SIGNOFF_ECO_OUT),fast); \
+	if [ -z "$$slow" ] || [ -z "$$fast" ]; then echo "signoff: no extracted parasitics under $(SIGNOFF_ECO_OUT)"; status=1; fi; \
+	$(MAKE) -k own-checks NETCHECK=build/netcheck_eco DATABASE=$(ECO_RESULTS)/eco/6_final.odb \
+		NETLIST=$(ECO_RESULTS)/eco/6_final.v SLOW_SPEF=$$slow FAST_SPEF=$$fast CORE_PERIOD=$(ECO_PERIOD) || status=1; \
 	exit $$status
 
 own-checks: scan-shift check-targets four-state

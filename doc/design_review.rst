@@ -205,26 +205,33 @@ The layout of run10, the first pass to GDS, was reviewed with its sign-off run.
        of 0.662 ns, lane clock-gate roots with a fanout of 32, SRAM clock
        offsets outside the plan after routing.
      - high
-     - The roots that the tree builder leaves over the fanout limit get one
-       more level of buffers (``flow/scripts/clock_fanout.tcl``). Branch
+     - The tree's targets are derived in ``doc/plan.rst`` (Clock tree) and held
+       by ``make check-targets`` at every corner. Every clock gate is placed
+       at its registers before the tree and beside its own tree's root after
+       it (``flow/scripts/clock_gates.tcl``, ``clock_gate_roots.tcl``). Branch
        points are kept out of the channels while the tree is built
-       (``flow/scripts/clock_channels.tcl``), which took hold at global route
-       from -0.817 to -0.145 ns. Each SRAM's clock offset is judged against its
-       own capture register. Subtrees for the registers inside the channels
-       and the balance of the gated branches are open.
-     - fanout: run12 sign-off (no clock root over the limit); channel tree:
-       ``runs/run11_floorplan.rst``; port skew 1.29 ns and clock slew 315 ps
-       in run12 are open
+       (``clock_channels.tcl``), registers inside a channel get their own
+       leaves afterwards (``clock_channel_trees.tcl``), and roots over the
+       fanout limit get one more level (``clock_fanout.tcl``). Each SRAM's
+       clock offset is judged against its own capture register.
+     - run14 (``runs/run13_clock_tree.rst``): port skew passes (run12
+       1.294 ns), extracted hold -0.027 ns (run12 -0.938 ns), clock slew over
+       the limit on 2 pins (run12 47), whose leaf driver stands on the far
+       side of the bank column; open
    * - CR4
      - Routed timing was never repaired, and the worst setup path of run10 is
        an unbuffered dump net routed across the east column.
      - high
-     - A scripted repair stage on the routed database with sign-off's
-       parasitics (``make repair``). The dump path is now between the bank
-       column and ``u_proj``, which stand back to back.
-     - one repair round on run12 (``runs/run12_signoff.rst``): hold closed
-       but for one endpoint, setup still -2.476 ns on 13 endpoints and the
-       incremental route left 24 violations; open
+     - Setup and hold are repaired on the global routes, with every net held
+       to half its slew limit there. A scripted repair stage on the routed
+       database with sign-off's parasitics (``make repair``) follows, and
+       ``make signoff`` judges its result. The dump path is now between the
+       bank column and ``u_proj``, which stand back to back.
+     - run13 and run14 (``runs/run13_clock_tree.rst``): setup at global route
+       -0.022 ns (run12 -1.501 ns), extracted -1.381 ns on the dump
+       multiplexer's nets across the bank column; the repair stage closed
+       setup on its estimate but its detailed route left one net over
+       ``u_bank3`` in violation; open
    * - CR5
      - The gate-level run ``test=backpressure`` fails from random start seed3
        on both netlists and passes on RTL.

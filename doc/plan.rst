@@ -406,6 +406,53 @@ output registers sit next to the covariance pins, because the output path has
 only about 3.5 ns inside the block at 144 MHz (6.94 ns less 3.2 ns outside and
 the uncertainty).
 
+Clock tree
+~~~~~~~~~~
+
+The tree is built by the tree builder on a prepared netlist and then
+finished by script. Its targets at every corner are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Target
+     - Reason
+   * - ``core_clk`` arrival spread over all registers
+     - at most 0.8 ns
+     - sign-off holds every register within 0.5 ns of the mean arrival, and
+       0.1 ns on each side is left for the change from estimated to extracted
+       wires
+   * - ``core_clk`` mean insertion delay
+     - at most 3.0 ns
+     - with 5% variation on the clock paths, about 2 ns of branches that launch
+       and capture do not share costs 0.2 ns of setup, as much as the setup
+       uncertainty
+   * - SRAM clock pin against its own capture registers
+     - 0.5 to 1.0 ns early at the slow corner
+     - read time and ``A_DIN`` hold (see above)
+   * - clock-path slew
+     - the SDC's limit
+     - sign-off limit
+
+The library has one clock gate, of the smallest drive, so a gate must stand
+next to the first buffer of its own tree. Before the tree is built, every gate
+is placed at the centre of its registers, or at the nearest point outside the
+SRAMs and their channels where that centre falls on them. Once the tree is
+built, each gate moves beside the root buffers of its own tree, which the tree
+builder may have put on the far side of an SRAM column. The SRAM clock pins
+are taken off the net and hung back afterwards on a buffer of their own, on the
+branch whose arrival meets the planned offset.
+
+While the tree is built, the channel interiors are hard blockages, so that no
+branch point lands between two SRAMs and sends its wire round the column.
+Registers inside a channel are then given their own leaves. A leaf buffer
+whose registers all lie in one channel moves to the channel end nearer its
+driver, and registers more than 120 um from their driver are grouped by
+position, at most eight to a group and 60 um across, behind a buffer inside the
+channel. A clock net that still drives more than eight loads gets one more
+level, split by position.
+
 Test
 ----
 

@@ -1,13 +1,25 @@
 # routed repair and ECO rounds
+# The repair stage starts from the flow's final database with the parasitics
+# that sign-off extracts from it. The ECO revision starts from the repaired,
+# signed-off base with the parasitics of its sign-off run.
 ECO_WORK ?= $(FLOW_WORK)
-ECO_BASE ?= $(FLOW_RESULTS)/6_final.odb
+REPAIR_START ?= $(FLOW_RESULTS)/6_final.odb
+REPAIR_PARASITICS ?= $(FLOW_ROOT)/build/signoff/callington_cov_base/parasitics
+ECO_BASE ?= $(ECO_RESULTS)/repair/6_final.odb
 ECO_BASE_PARASITICS ?= $(FLOW_ROOT)/build/signoff/callington_cov/parasitics
 ECO_ROUNDS ?= 2
 ECO_CORES ?= $(FLOW_CORES)
-# empty for a full repair and detailed route, small numbers for a short trial
+# empty for a full repair, small numbers for a short trial
 ECO_REPAIR_PASSES ?=
-ECO_ROUTE_ITERATIONS ?=
+# The router closed every clean run within seven iterations. A net that it
+# cannot mend stays in the same violations to the end (the first repair trial
+# spent 37 minutes there), so it is stopped sooner and such nets are routed
+# again from scratch.
+ECO_ROUTE_ITERATIONS ?= 20
 ECO_ANTENNA_ROUNDS ?= 3
+# design repair to 50% of the slew limit and 80% of the capacitance limit
+ECO_SLEW_MARGIN ?= 50
+ECO_CAP_MARGIN ?= 20
 # instances added or moved, in percent of the base (specification, ECO revision)
 ECO_LIMIT_PCT := 4.0
 REPAIR_PERIOD := 7.23379
@@ -23,18 +35,19 @@ ECO_ORFS = env TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile
 	$(ECO_HOME)/objects/sram_views/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib \
 	$(ECO_HOME)/objects/sram_views/RM_IHPSG13_1P_256x64_c2_bm_bist_fast_1p32V_m55C.lib
 
-# one round: variant, start database, slow and fast parasitics, period, limit
+# one round: variant, start database, slow and fast parasitics, period, limit,
+# and the database that the changes are counted against
 # The round writes 6_1_fill.odb and its SDC into its own variant, and the stock
 # final report and GDS steps build 6_final.* from there. An empty limit reports
 # the share of the base without holding the round to it.
 define eco_round
-	env ECO_START=$(2) ECO_SLOW_SPEF=$(3) ECO_FAST_SPEF=$(4) CORE_PERIOD=$(5) ECO_BASE=$(ECO_BASE_DB) \
+	env ECO_START=$(2) ECO_SLOW_SPEF=$(3) ECO_FAST_SPEF=$(4) CORE_PERIOD=$(5) ECO_BASE=$(7) \
 		ECO_REPAIR_PASSES=$(ECO_REPAIR_PASSES) ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) \
-		ECO_ANTENNA_ROUNDS=$(ECO_ANTENNA_ROUNDS) \
+		ECO_ANTENNA_ROUNDS=$(ECO_ANTENNA_ROUNDS) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_CAP_MARGIN=$(ECO_CAP_MARGIN) \
 		$(ECO_ORFS) FLOW_VARIANT=$(1) run RUN_SCRIPT=$(FLOW_ROOT)/eco/round.tcl RUN_LOG_NAME_STEM=6_0_eco_round
 	$(ECO_ORFS) FLOW_VARIANT=$(1) do-6_report do-gds
 	cp $(ECO_RESULTS)/$(1)/6_1_fill.sdc $(ECO_RESULTS)/$(1)/6_final.sdc
-	env ECO_BASE=$(ECO_BASE_DB) ECO_RESULT=$(ECO_RESULTS)/$(1)/6_final.odb ECO_LIMIT_PCT=$(6) \
+	env ECO_BASE=$(7) ECO_RESULT=$(ECO_RESULTS)/$(1)/6_final.odb ECO_LIMIT_PCT=$(6) \
 		ECO_CHANGES_REPORT=$(ECO_REPORTS)/$(1)/6_eco_changes.rpt \
 		openroad -no_splash -no_init -exit $(FLOW_ROOT)/eco/count_changes.tcl
 endef
@@ -42,11 +55,13 @@ endef
 .PHONY: repair eco
 
 # routed repair of the base at its own period
+REPAIR_DB = $(abspath $(REPAIR_START))
+REPAIR_SPEF = $(abspath $(REPAIR_PARASITICS))
 repair:
-	$(call eco_round,repair,$(ECO_BASE_DB),$(call eco_slow,1),$(call eco_fast,1),$(REPAIR_PERIOD),)
+	$(call eco_round,repair,$(REPAIR_DB),$(REPAIR_SPEF)/slow_1p08V_125C.spef,$(REPAIR_SPEF)/fast_1p32V_m40C.spef,$(REPAIR_PERIOD),,$(REPAIR_DB))
 
 # ECO rounds at 144 MHz
-# Round 1 reads the parasitics that sign-off extracted from the base, and each
+# Round 1 reads the parasitics that sign-off extracted from the repaired base, and each
 # later round the extraction of the final report before it. A round is done
 # when its change report passes. The last round is copied to the variant eco,
 # which the ECO sign-off configuration reads.
@@ -57,7 +72,7 @@ eco_fast = $(if $(filter 1,$(1)),$(ECO_PARASITICS)/fast_1p32V_m40C.spef,$(call e
 
 define eco_round_rule
 $(ECO_REPORTS)/eco$(1)/6_eco_changes.rpt: $(if $(filter 1,$(1)),$(ECO_BASE_DB),$(ECO_REPORTS)/eco$(shell expr $(1) - 1)/6_eco_changes.rpt)
-	$$(call eco_round,eco$(1),$(call eco_start,$(1)),$(call eco_slow,$(1)),$(call eco_fast,$(1)),$(ECO_PERIOD),$(ECO_LIMIT_PCT)) \
+	$$(call eco_round,eco$(1),$(call eco_start,$(1)),$(call eco_slow,$(1)),$(call eco_fast,$(1)),$(ECO_PERIOD),$(ECO_LIMIT_PCT),$(ECO_BASE_DB)) \
 		|| { mv $$@ $$@.failed; exit 1; }
 endef
 $(foreach round,$(shell seq 1 $(ECO_ROUNDS)),$(eval $(call eco_round_rule,$(round))))

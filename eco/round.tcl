@@ -72,18 +72,47 @@ foreach net [$block getNets] {
 }
 
 # repair on the routed parasitics
-# Nets are estimated from placement and then read again from the extraction,
-# so that the resizer estimates every net that it changes. Without the
-# estimate it times those nets with no wire at all (EST-0027), and it stops
-# with EST-0104 if anything changes the database between the estimate and the
-# repair. estimate_parasitics -global_routing fails once the incremental route
-# has started.
-estimate_parasitics -placement
+# The resizer times every net that it changes with its own estimate, and a
+# placement estimate takes each wire straight, although no signal crosses an
+# SRAM below Metal5: the first repair trial on run12 buffered nets across the
+# bank column for straight wires, and 48 of them broke the slew limit again
+# once routed. The block is therefore routed globally first, the changed nets
+# are estimated from those routes, and every other net keeps its extracted
+# parasitics. estimate_parasitics -global_routing fails once the incremental
+# route has started.
+# The router can hold a new net in the same shorts to an SRAM's supply
+# stripes through every iteration (24 violations on one net in the first
+# trial on Metal5, 74 on one net in run14's repair on Metal4), where its
+# global route crosses the macro between the stripes. The nets that this
+# round routes are therefore planned with no track over the SRAMs. Wires that
+# stay keep their routes.
+set dbu [$block getDbUnitsPerMicron]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        set region [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}] \
+            [expr {double([$box xMax]) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
+        foreach layer {Metal2 Metal3 Metal4 Metal5} {
+            set_global_routing_region_adjustment $region -layer $layer -adjustment 1.0
+        }
+    }
+}
+log_cmd global_route {*}$::env(GLOBAL_ROUTE_ARGS)
+estimate_parasitics -global_routing
 log_cmd read_parasitics $::env(ECO_SLOW_SPEF) $::env(ECO_FAST_SPEF)
+lappend report [slack_line "global route, extraction"]
 global_route -start_incremental
 if {[info exists ::env(DONT_USE_CELLS)] && $::env(DONT_USE_CELLS) ne ""} {
     set_dont_use $::env(DONT_USE_CELLS)
 }
+# Slews within the library's limit of 2.5 ns still cost whole cycles on the
+# nets that cross the SRAM columns: the worst setup path of run13 ran through
+# a nand2 and an a22oi at 1.9 and 2.8 ns of slew on 205 and 215 fF, which the
+# global routes had estimated at 150 and 122 fF. Setup repair did not buffer
+# them on extracted parasitics, so the design repair holds every net to a
+# share of its limits instead.
+set ::env(SLEW_MARGIN) $::env(ECO_SLEW_MARGIN)
+set ::env(CAP_MARGIN) $::env(ECO_CAP_MARGIN)
 repair_design_helper
 set passes {}
 if {[info exists ::env(ECO_REPAIR_PASSES)] && $::env(ECO_REPAIR_PASSES) ne ""} {
@@ -200,13 +229,52 @@ set route_args [list -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -or_seed $::e
 if {[info exists ::env(ECO_ROUTE_ITERATIONS)] && $::env(ECO_ROUTE_ITERATIONS) ne ""} {
     lappend route_args -droute_end_iter $::env(ECO_ROUTE_ITERATIONS)
 }
-log_cmd detailed_route {*}$route_args
+
+# nets that the router leaves in violation
+# A net that the router still cannot mend loses its wires and is routed
+# again from its guides.
+proc violating_nets {report} {
+    set nets {}
+    if {![file exists $report]} {
+        return $nets
+    }
+    set in [open $report]
+    while {[gets $in line] >= 0} {
+        foreach {all name} [regexp -all -inline {net:(\S+)} $line] {
+            set net [[ord::get_db_block] findNet $name]
+            if {$net ne "NULL" && ![$net isSpecial] && [lsearch -exact $nets $net] < 0} {
+                lappend nets $net
+            }
+        }
+    }
+    close $in
+    return $nets
+}
+
+proc route_until_clean {route_args} {
+    log_cmd detailed_route {*}$route_args
+    for {set retry 0} {$retry < 2} {incr retry} {
+        set stuck [violating_nets $::env(REPORTS_DIR)/6_eco_drc.rpt]
+        if {[llength $stuck] == 0} {
+            return
+        }
+        puts "eco: [llength $stuck] nets left in violation, routed again"
+        foreach net $stuck {
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+        log_cmd detailed_route {*}$route_args
+    }
+}
+
+route_until_clean $route_args
 for {set round 0} {$round < $::env(ECO_ANTENNA_ROUNDS)} {incr round} {
     if {[check_antennas] == 0} {
         break
     }
     log_cmd repair_antennas -allow_congestion
-    log_cmd detailed_route {*}$route_args
+    route_until_clean $route_args
 }
 check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas.rpt
 

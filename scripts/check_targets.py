@@ -27,6 +27,11 @@ SRAM_EARLY_NS = (0.5, 1.0)
 SRAM_EARLY_CORNER = "slow"
 SRAM_COUNT = 10
 
+# the design plan, section Clock tree: core_clk registers within 0.8 ns of
+# each other and a mean insertion delay of at most 3.0 ns, at every corner
+CLOCK_SPREAD_NS = {"core_clk": 0.8}
+CLOCK_INSERTION_NS = {"core_clk": 3.0}
+
 
 class Table:
     def __init__(self):
@@ -113,10 +118,16 @@ def judge(mode, corner, lines, clocks, slew_limit, table):
                     continue
                 low, mean, high = number(fields[5]), number(fields[7]), number(fields[9])
                 if mode == "func":
+                    insertion = CLOCK_INSERTION_NS.get(name)
                     table.add(f"{name} insertion delay (mean, min to max)", corner,
-                              f"{mean:.3f} ns ({low:.3f} to {high:.3f})", "none", "info")
+                              f"{mean:.3f} ns ({low:.3f} to {high:.3f})",
+                              f"mean at most {insertion} ns" if insertion else "none",
+                              ("PASS" if mean <= insertion else "FAIL") if insertion else "info")
+                    spread = CLOCK_SPREAD_NS.get(name)
                     table.add(f"{name} arrival spread over all registers", corner,
-                              f"{1000 * (high - low):.0f} ps", "none", "info")
+                              f"{1000 * (high - low):.0f} ps",
+                              f"at most {1000 * spread:.0f} ps" if spread else "none",
+                              ("PASS" if high - low <= spread else "FAIL") if spread else "info")
             elif line.startswith("sram "):
                 fields = line.split()
                 pin = fields[1]

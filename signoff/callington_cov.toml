@@ -4,9 +4,9 @@ design = "design.json"
 # times its stock time-out
 patience = 4
 
-# the flow's variant to judge: base, or repair after the routed repair stage
+# the flow's variant to judge: repair, after the routed repair stage, or base
 [vars]
-variant = "base"
+variant = "repair"
 
 [files]
 synth = "build/flow/results/ihp-sg13g2/callington_cov/base/1_2_yosys.v"

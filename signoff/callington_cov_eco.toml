@@ -7,7 +7,7 @@ patience = 4
 # the routed database that the ECO starts from: base, or repair after the
 # routed repair stage
 [vars]
-start = "base"
+start = "repair"
 
 [files]
 synth = "build/flow/results/ihp-sg13g2/callington_cov/base/1_2_yosys.v"

@@ -1,6 +1,13 @@
 # slew and capacitance repair on the routed parasitics, which the stage has
 # just estimated (the resizer reroutes the nets that it changes), then the
 # rebuffer chains of any repair and the legalization in one incremental route
+# Long nets extract at up to twice their global-route capacitance (run14: 1.55
+# to 1.94 times at the 90th percentile above 400 um), and a weak gate on such
+# a net stays within the library's 2.5 ns slew limit while it costs the path
+# a cycle. Every net is therefore held to half its slew limit and 80% of its
+# capacitance limit here.
+set ::env(SLEW_MARGIN) 50
+set ::env(CAP_MARGIN) 20
 repair_design_helper
 global_route -start_incremental
 source $::env(FLOW_DIR)/scripts/buffer_chains.tcl

@@ -1,3 +1,4 @@
+source $::env(FLOW_DIR)/scripts/clock_gate_roots.tcl
 source $::env(FLOW_DIR)/scripts/clock_fanout.tcl
 source $::env(FLOW_DIR)/scripts/clock_channel_trees.tcl
 

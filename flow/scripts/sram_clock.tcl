@@ -2,8 +2,10 @@
 # Clock-to-output at the slow corner takes most of the period and A_DIN needs
 # about 1 ns of hold, so every SRAM clock pin is driven by a buffer of its own
 # from a net of its original branch that arrives about 0.75 ns before the mean
-# register arrival. Only buffers are followed down the branch, so a pin never
-# leaves the clock gate that drove it.
+# arrival at the SRAM's own capture registers. Aimed at the block's mean
+# instead, two bank SRAMs came out 1.155 and 1.047 ns before their capture
+# registers in run14, where the plan allows 1.0. Only buffers are followed
+# down the branch, so a pin never leaves the clock gate that drove it.
 set sram_offset 0.75
 set tap_buffer_delay 0.2
 
@@ -48,10 +50,35 @@ proc branch_nets {net} {
     return $found
 }
 
+# mean arrival at the capture registers beside an SRAM, in its wrapper
+proc capture_arrival {inst_name} {
+    set wrapper [regsub {\.u_macro$} $inst_name {}]
+    set total 0.0
+    set count 0
+    foreach flop [get_cells -quiet "${wrapper}.rdata*"] {
+        set pin [get_pins -quiet "[get_full_name $flop]/CLK"]
+        if {$pin eq ""} {
+            continue
+        }
+        set total [expr {$total + [rise_arrival $pin]}]
+        incr count
+    }
+    if {$count == 0} {
+        utl::error FLW 942 "no capture registers found beside $inst_name"
+    }
+    return [expr {$total / $count}]
+}
+
 estimate_parasitics -placement
 set mean [mean_clock_arrival core_clk slow]
-set target [expr {$mean - $sram_offset}]
-puts [format "sram clock: mean register arrival %.3f ns, target %.3f ns" $mean $target]
+set targets [dict create]
+foreach entry $::sram_clock_nets {
+    set inst_name [lindex $entry 0]
+    set capture [capture_arrival $inst_name]
+    dict set targets $inst_name [expr {$capture - $sram_offset}]
+    puts [format "sram clock: %s capture registers at %.3f ns, target %.3f ns" $inst_name $capture \
+        [dict get $targets $inst_name]]
+}
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -76,7 +103,7 @@ foreach entry $::sram_clock_nets {
         lassign [[$output getInst] getLocation] x y
         set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
         set arrival [rise_arrival [get_pins [[$output getInst] getName]/X]]
-        set cost [expr {abs($arrival + $tap_buffer_delay - $target) + $distance / 1000.0}]
+        set cost [expr {abs($arrival + $tap_buffer_delay - [dict get $targets $inst_name]) + $distance / 1000.0}]
         if {$best eq "" || $cost < $best_cost} {
             set best $net
             set best_cost $cost
@@ -110,6 +137,7 @@ foreach entry $::sram_clock_nets {
             set tap_input [[$iterm getInst] findITerm A]
         }
     }
+    set target [dict get $targets $inst_name]
     for {set step 0} {$step < 8 && [rise_arrival $pin] > $target + 0.1} {incr step} {
         set tap [$tap_input getNet]
         if {[$tap getName] eq $net_name} {
@@ -130,8 +158,36 @@ foreach entry $::sram_clock_nets {
     }
 }
 
+# a tap that stays early gets up to three more buffers in series beside the pin
+foreach entry $::sram_clock_nets {
+    lassign $entry inst_name net_name
+    set pin [get_pins $inst_name/A_CLK]
+    set target [dict get $targets $inst_name]
+    set clock_iterm [[$block findInst $inst_name] findITerm A_CLK]
+    for {set step 0} {$step < 3 && [rise_arrival $pin] < $target - 0.1} {incr step} {
+        set feed [$clock_iterm getNet]
+        set suffix "[regsub -all {[^A-Za-z0-9]} $inst_name _]_$step"
+        set buffer [odb::dbInst_create $block $buffer_master "sram_clock_delay_$suffix"]
+        foreach iterm [$feed getITerms] {
+            if {[$iterm isOutputSignal]} {
+                lassign [[$iterm getInst] getLocation] x y
+            }
+        }
+        $buffer setLocation $x [expr {$y + [$buffer_master getHeight]}]
+        $buffer setPlacementStatus PLACED
+        set delayed [odb::dbNet_create $block "sram_clock_delay_$suffix"]
+        $delayed setSigType CLOCK
+        [$buffer findITerm A] connect $feed
+        [$buffer findITerm X] connect $delayed
+        $clock_iterm disconnect
+        $clock_iterm connect $delayed
+        detailed_placement
+        estimate_parasitics -placement
+    }
+}
+
 foreach entry $::sram_clock_nets {
     set pin [get_pins [lindex $entry 0]/A_CLK]
-    puts [format "sram clock: %s at %.3f ns, %.3f ns before the mean" [lindex $entry 0] [rise_arrival $pin] \
-        [expr {$mean - [rise_arrival $pin]}]]
+    puts [format "sram clock: %s at %.3f ns, %.3f ns before its capture registers" [lindex $entry 0] \
+        [rise_arrival $pin] [expr {[capture_arrival [lindex $entry 0]] - [rise_arrival $pin]}]]
 }

@@ -20,18 +20,22 @@ projection), `units.rst`, `integration.rst` and `design_review.rst`.
 
 Nothing is signed off yet. The RTL is frozen with the outline given in
 `doc/plan.rst` (Floorplan): core 2,709.60 x 1,360.80 um, die 2,729.76 x
-1,383.48 um, 52.0% starting utilization. The first floorplan (run10) did not
-route. The floorplan has since been redesigned (`runs/run11_floorplan.rst`):
-both SRAM columns stand 150 um off the core edges so that every channel opens
-at both ends, channels are held to 40% placement density, `u_proj` stands on
-the bank column and `u_eig` on the north edge, and the clock tree is built with
-the channel interiors held free of branch points. run12 on this floorplan
-routes without a violation, and its whole sign-off run (`make signoff
-SIGNOFF_ARGS=--record`, `runs/run12_signoff.rst`) passes routing, antennas,
-LVS, the kit's DRC deck, power, IR drop, the gate-level runs and every function and
-constraint check. It fails on setup and hold, the clock tree's port skew and
-clock slew, and slew and capacitance on some long nets, each listed in
-`signoff/pending`. Runs are listed in `runs/README.md`.
+1,383.48 um, 52.0% starting utilization. The floorplan (`runs/run11_floorplan.rst`)
+keeps both SRAM columns 150 um off the core edges so that every channel opens
+at both ends, holds the channels to 40% placement density, and puts `u_proj`
+on the bank column and `u_eig` on the north edge. It routes without overflow
+or violation.
+
+The clock tree now has a structure of its own (`doc/plan.rst`, Clock tree;
+`runs/run13_clock_tree.rst`): clock gates at their registers and beside their
+own tree's root, leaves for the registers inside the channels, and timing
+repaired on the global routes. On run14, port skew passes (run12: 1.294 ns),
+hold is within 0.027 ns (run12: -0.938 ns), and setup misses by 1.381 ns on
+the dump multiplexer's nets that cross the bank column. The routed repair
+stage (`make repair`) closed setup and hold on its estimate, but its detailed
+route left one net over `u_bank3` in violation, so it is not yet part of a
+signed-off result. Every open item is listed in `signoff/pending`. Runs are
+listed in `runs/README.md`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -44,45 +48,49 @@ clock slew, and slew and capacitance on some long nets, each listed in
 | line and branch coverage | 90% / 90% | 99.59% (1,952 of 1,960) / 98.67% (815 of 826) | bench-ci, run10 |
 | mutants (all / control) | 85% / 70% | 93.3% (28 of 30) / 95% (19 of 20); the three survivors are proved to change no port | run12 sign-off, `make formal` |
 | no control output unknown after reset | - | pass, both resets asserted together and released in either order | `make four-state` |
-| gate-level bench, synthesized and final netlists | every run passes | 22 of 24 in run10; `backpressure` from seed3 failed on a testbench race, since fixed (all 24 pass on run10's netlists) | run10, `signoff run --only gatesim` |
+| gate-level bench, synthesized and final netlists | every run passes | 24 of 24 | run12 sign-off |
 | cells at synthesis (planned size about 68,000, LANES = 8) | 93,000 (1.5 x 62,000) | 67,930 without buffers and ties | CI |
 | starting utilization and aspect | 52%, about 2:1 | 52.0%, 1.99 (core 2,709.60 x 1,360.80 um) | CI |
-| setup after the clock tree, slow corner, 7.23 ns (6.94 ns) | 0 | +0.079 ns (-0.210 ns) | run12 |
-| hold after the clock tree, slow and fast | 0 | +0.033 ns, -0.068 ns | run12 |
-| routing overflow at global route | 0 | 0, 6.51 m | run12 (5,579 in run10) |
-| detailed-route violations | 0 | 0 after seven iterations, 5.10 m, 585,445 vias | run12 |
-| antennas | 0 | 0, with 98 + 1 diodes after routing | run12 sign-off |
-| LVS | clean | clean | run12 sign-off |
-| DRC (kit deck, back end and latch-up) | clean | clean | run12 sign-off |
-| setup, routed, slow corner, 7.23 ns | 0 | -2.101 ns, 46 endpoints, TNS -26.3 ns | run12 sign-off |
-| hold, routed, slow / typical / fast | 0 | -0.938 / -0.509 / -0.252 ns | run12 sign-off |
-| setup and hold after one routed repair round (trial) | 0 | setup -2.476 ns on 13 endpoints, hold -0.043 ns on 1; 24 routing violations | run12, `make repair ECO_CORES=4` |
-| port skew, core_clk, slow | 0.5 ns | 1.294 ns | run12 sign-off |
-| clock slew, typical | 150 ps | 315 ps on 47 pins | run12 sign-off |
+| setup at global route, slow corner, 7.23 ns (6.94 ns) | 0 | -0.022 ns (-0.312 ns) | run14 (run12: -1.501 ns) |
+| hold at global route, slow and fast | 0 | +0.058 ns, -0.001 ns | run14 |
+| routing overflow at global route | 0 | 0, 6.52 m | run14 |
+| detailed-route violations | 0 | 0 | run14 |
+| antennas | 0 | 0 | run14, `signoff --only antenna` |
+| setup, routed, slow corner, 7.23 ns | 0 | -1.381 ns, 55 endpoints, TNS -17.9 ns | run14, `signoff --only slack` |
+| hold, routed, worst corner | 0 | -0.027 ns fast, 17 endpoints | run14, `signoff --only slack` |
+| port skew, core_clk, slow | 0.5 ns | pass | run14, `signoff --only clocks` (run12: 1.294 ns) |
+| clock slew, typical | 150 ps | 251 ps on 2 pins | run14, `signoff --only clocks` (run12: 47 pins) |
+| slew and capacitance pins, slow | 0 | 52 and 36 | run14, `signoff --only electrical` |
+| core_clk arrival spread, slow | 0.8 ns | 0.845 ns (insertion 2.406 ns mean) | run14, `make check-targets` (run12: 1.796 ns) |
+| SRAM clock early against its capture register, slow | 0.5 to 1.0 ns | 0.622 to 1.155 ns; u_bank2 and u_bank3 over | run14, `make check-targets` |
 | power on the bench workload | - | 146.17 mW | run12 sign-off |
 | scan shift through every chain, final netlist | every chain | pass, 8 chains | run12, `make scan-shift` |
-| SRAM clock early against its capture register, slow | 0.5 to 1.0 ns | 0.609 to 1.014 ns; u_proj and u_bank3 over | run12, `make check-targets` |
 | static IR drop | 3% a rail | pass, each rail fed at its 108 TopMetal1 pin shapes | run12 sign-off |
-| ECO revision at 144 MHz, at most 4% of instances | - | open: no clean routed base | - |
+| ECO revision at 144 MHz, at most 4% of instances | - | open: no signed-off base | - |
 
 "bench-ci" is `make bench-ci` (`signoff run --only
 lock,design,bench,mutants,coverage`) on the frozen RTL. run10 is `make signoff
 SIGNOFF_ARGS=--record` on the first floorplan at commit 6d5958b. run12 is the
 flow of commit caee3b4 at eight threads, judged by `make signoff
-SIGNOFF_ARGS=--record` started at commit 1afe84b.
+SIGNOFF_ARGS=--record` started at commit 1afe84b. run14 is the flow of commit
+560f8e2 with the clock gates moved beside their roots after the tree
+(`flow/scripts/clock_gate_roots.tcl`, landed with this record), from run12's
+placement at eight threads, judged by `signoff run --only` as named.
 
 The planned size is corrected to about 68,000 cells (`doc/plan.rst`, Size).
 LANES = 8 is the lowest lane count that keeps the 18-cycle frame (six lanes
 give 24 cycles). The eight lanes take 30% of the area at synthesis, the
 projection sequencer 19% and the shared multiply-accumulate 13%.
 
-Open work, in order: a tree that gives the registers inside each channel their
-own subtree and balances the gated branches (run12's port skew, clock slew and
-hold come from leaf buffers pushed out of the channels); buffers on the scan
-input ports; the routed repair stage in `make signoff`, with the incremental
-route converging after its antenna diodes and the bank's dump pipeline closed;
-then the ECO rounds to 144 MHz, which start from about -1.8 ns at 6.94 ns at
-global route, most of it in the engine.
+Open work, in order: the routed repair stage's detailed route on the dump
+multiplexer's nets (one net over `u_bank3` left in shorts to the SRAM's
+supply stripes), then one `make signoff` from a clean checkout through the
+repair stage and the ECO rounds to 144 MHz, which start from -0.312 ns at
+6.94 ns at global route. The committed flow has two changes that run14 did not
+have: every net is held to half its slew limit in the repair at global route,
+and each SRAM clock pin is aimed at its own capture registers (at the tree
+stage all ten offsets came within 0.65 to 0.91 ns in a trial on run12's
+placement).
 
 Known weaknesses of the checks:
 
@@ -132,10 +140,11 @@ Verilog, KLayout and Python 3 with NumPy.
 | `make four-state` | Icarus simulation with the kit's cell and SRAM models: no control output unknown after reset |
 | `make place`, `make cts`, `make route`, `make final` | the flow stages in `build/flow` |
 | `make placed-timing` | setup at the slow corner on the placed database after a scratch repair, at 7.23 and 6.94 ns |
-| `make signoff` | the flow to GDS, `signoff run signoff/callington_cov.toml` in both modes and corners, then the own checks on the final netlist with the extracted parasitics; `SIGNOFF_ARGS=--record` writes `runs/signoff.csv` |
+| `make signoff` | the flow to GDS, the parasitics that `signoff` extracts from it, the routed repair stage, `signoff run signoff/callington_cov.toml` on the repaired database in both modes and corners, the own checks on its netlist with the extracted parasitics, then the ECO rounds, `signoff run signoff/callington_cov_eco.toml` and the own checks on the ECO revision; `SIGNOFF_ARGS=--record` writes `runs/signoff.csv` |
 | `make scan-shift` | shifts a pattern through every scan chain of the final netlist (Verilator, cells from Liberty) |
-| `make repair` | the routed repair stage: repair at 7.23 ns on the parasitics that `signoff` extracted from the base, incremental routing, antenna repair and fill, written as the flow variant `repair` |
+| `make repair` | the routed repair stage: design repair to half the slew limit, setup and hold repair at 7.23 ns on the parasitics that `signoff` extracted from the base, incremental routing, antenna repair and fill, written as the flow variant `repair` |
 | `make eco` | the ECO rounds at 6.94444 ns (`ECO_ROUNDS`, default 2), each from the one before, with the instances added or moved counted against the base (at most 4%) |
+| `make handoff` | the hand-off views of both revisions under `build/handoff` (`doc/integration.rst`, Hand-off views); `make handoff-base` for the base alone |
 | `make formal` | the proofs that the surviving mutants change no port of their unit (SymbiYosys, z3), each also run once on a mutation that must fail |
 | `make check-targets` | the targets that `signoff` does not measure: utilization, the SRAM clock offset, clock skew and insertion delay at the port registers, clock slew at every corner |
 
