@@ -80,12 +80,9 @@ foreach net [$block getNets] {
 # are estimated from those routes, and every other net keeps its extracted
 # parasitics. estimate_parasitics -global_routing fails once the incremental
 # route has started.
-# The router can hold a new net in the same shorts to an SRAM's supply
-# stripes through every iteration (24 violations on one net in the first
-# trial on Metal5, 74 on one net in run14's repair on Metal4), where its
-# global route crosses the macro between the stripes. The nets that this
-# round routes are therefore planned with no track over the SRAMs. Wires that
-# stay keep their routes.
+# The nets that this round routes are planned with no track over the SRAMs,
+# where the first trial left one net in shorts to the Metal5 straps. Wires
+# that stay keep their routes.
 set dbu [$block getDbUnitsPerMicron]
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
@@ -268,6 +265,29 @@ proc route_until_clean {route_args} {
     }
 }
 
+# SRAM bodies closed to the router
+# The macro's abstract obstructs Metal2 to Metal4 shape by shape, and a net
+# rerouted after its antenna diode went straight over u_bank3 on Metal4
+# between the supply stripes, in the same 36 to 74 shorts in every retry of
+# run14's repair and ECO rounds. While this round routes, each SRAM body
+# beyond 12 um from its pin edge is a routing obstruction on Metal2 to Metal4.
+set sram_holds {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set box [$inst getBBox]
+    set edge [expr {12 * $dbu}]
+    if {[$inst getOrient] in {MX R180}} {
+        set body [list [$box xMin] [$box yMin] [$box xMax] [expr {[$box yMax] - $edge}]]
+    } else {
+        set body [list [$box xMin] [expr {[$box yMin] + $edge}] [$box xMax] [$box yMax]]
+    }
+    foreach layer {Metal2 Metal3 Metal4} {
+        lappend sram_holds [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] {*}$body]
+    }
+}
+
 route_until_clean $route_args
 for {set round 0} {$round < $::env(ECO_ANTENNA_ROUNDS)} {incr round} {
     if {[check_antennas] == 0} {
@@ -275,6 +295,9 @@ for {set round 0} {$round < $::env(ECO_ANTENNA_ROUNDS)} {incr round} {
     }
     log_cmd repair_antennas -allow_congestion
     route_until_clean $route_args
+}
+foreach obstruction $sram_holds {
+    odb::dbObstruction_destroy $obstruction
 }
 check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas.rpt
 

@@ -1,5 +1,5 @@
-run13 and run14: clock tree, timing repair at global route, routed repair
-=========================================================================
+run13 to run15: clock tree, timing repair at global route, routed repair
+========================================================================
 
 run12's routed timing misses had three causes, read from its sign-off paths.
 The worst hold path and the port skew came from one lane clock gate,
@@ -146,8 +146,8 @@ the tree builder placed on the column's west side (1,763 um against 2,584 um).
 Routed repair
 -------------
 
-The remaining setup misses are nets across the columns whose extracted
-capacitance exceeds the global-route estimate. On the worst path of run14,
+The remaining setup misses of run14 are nets across the columns whose
+extracted capacitance exceeds the global-route estimate. On the worst path,
 ``dump_return_sram[0]`` to ``dump_q[31]``, a nand2 and an a22oi drive 205 and
 215 fF at 1.9 and 2.8 ns of slew, which the global routes had estimated at
 150 and 122 fF. Over all nets longer than 400 um, the extracted wire
@@ -155,12 +155,76 @@ capacitance at the typical corner is 1.16 to 1.28 times the global-route
 estimate in sum, and 1.55 to 1.94 times at the 90th percentile, so a uniform
 correction of the wire model would not reach the tail.
 
-The routed repair stage (``make repair``, ``eco/round.tcl``) therefore reads
-the extracted parasitics, plans the nets that it changes on a fresh global
-route, and holds every net to half of its slew limit and 80% of its
-capacitance limit. In the first trial on run14 this buffered 332 nets and
-resized 260 cells, and setup repair then closed the estimate from -0.805 ns to
-+0.012 ns with hold at +0.050 ns. Its detailed route left one new net in 74
-shorts to the Metal5 straps over ``u_bank3``, whose global route crossed the
-macro between the straps, so the stage now plans the nets that it routes with
-no Metal5 over the SRAMs.
+The routed repair stage (``make repair``, ``eco/round.tcl``) reads the
+extracted parasitics, plans the nets that it changes on a fresh global route,
+and holds every net to half of its slew limit and 80% of its capacitance
+limit. On run14 this buffered 332 nets and resized 260 cells, and setup repair
+then closed the estimate from -0.805 ns to +0.012 ns with hold at +0.050 ns.
+Its detailed route was clean, but after the antenna diodes one net,
+``_107041_``, went straight over ``u_bank3`` on Metal4 between the macro's
+supply stripes, and stayed in 36 to 128 shorts through every retry::
+
+   violation type: Short
+           srcs: net:_107041_ net:VSS
+           bbox = (2276.0600, 417.3800) - (2277.2200, 417.7000) on Layer Metal4
+
+The macro's abstract obstructs Metal2 to Metal4 shape by shape, so the router
+saw room between the stripes. Holding Metal2 to Metal5 back from the global
+routes over the SRAMs did not change the result; closing each SRAM body
+beyond 12 um from its pin edge to the router on Metal2 to Metal4, for the
+round's detailed routes only, did.
+
+run15 and its repair
+--------------------
+
+run15 is run14's tree with every net held to half its slew limit and 80% of
+its capacitance limit in the repair at global route (346 slew and 8
+capacitance repairs there, 291 buffers). The repair stage then ran on it with
+the SRAM bodies closed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - run14
+     - run15
+     - run15, repaired
+   * - setup at global route, slow, 7.23 ns (6.94 ns)
+     - -0.022 (-0.312)
+     - -0.013 (-0.303)
+     - -
+   * - setup, extracted, slow
+     - -1.381 (55 endpoints)
+     - -0.562 (33)
+     - -0.063 (2, TNS -0.095)
+   * - hold, extracted, worst corner
+     - -0.027 (17, fast)
+     - -0.065 (4, slow)
+     - -0.020 (1, fast; ``scan_in[1]``)
+   * - antenna nets
+     - 0
+     - 1
+     - 0
+   * - routing
+     - pass
+     - pass
+     - pass
+   * - clock slew, typical
+     - 251 ps on 2 pins
+     - 250 ps on 2 pins
+     - 250 ps on 2 pins
+   * - slew / capacitance pins, slow
+     - 52 / 36
+     - 5 / 18
+     - 1 / 15
+   * - instances added or moved by the repair
+     - -
+     - -
+     - 0.44% (342 added, 56 of them diodes; 189 resized)
+
+The extracted figures come from ``signoff run --only
+parasitics,slack,clocks,electrical,antenna,routing`` on each database. The
+capacitance misses left are mostly SRAM data outputs (``u_bank3`` ``A_DOUT[38]``
+at 96.7 fF against 64 fF), whose capture registers stand away from the
+pins, and the two clock pins are registers east of the bank column on a leaf
+whose driver the tree builder placed on the column's west side.

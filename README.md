@@ -9,7 +9,7 @@ out with up to two interferer directions projected out. It is one flat block in
 IHP SG13G2 with ten 256x64 SRAMs, built for 138.24 MHz (base revision) and to
 be raised to 144 MHz by timing ECO on the routed base database.
 
-![routed layout of run12, the new floorplan](doc/layout.png)
+![routed layout of run15 after the repair stage](doc/layout.png)
 
 The specification is in `doc/` (reStructuredText): `plan.rst` (size,
 floorplan, clocking, sizes and margins), `interface.rst` (ports, registers,
@@ -29,13 +29,15 @@ or violation.
 The clock tree now has a structure of its own (`doc/plan.rst`, Clock tree;
 `runs/run13_clock_tree.rst`): clock gates at their registers and beside their
 own tree's root, leaves for the registers inside the channels, and timing
-repaired on the global routes. On run14, port skew passes (run12: 1.294 ns),
-hold is within 0.027 ns (run12: -0.938 ns), and setup misses by 1.381 ns on
-the dump multiplexer's nets that cross the bank column. The routed repair
-stage (`make repair`) closed setup and hold on its estimate, but its detailed
-route left one net over `u_bank3` in violation, so it is not yet part of a
-signed-off result. Every open item is listed in `signoff/pending`. Runs are
-listed in `runs/README.md`.
+repaired on the global routes with every net held to half its slew limit.
+The routed repair stage (`make repair`) then works on the extracted
+parasitics. On run15 after its repair, setup misses by 0.063 ns on 2
+endpoints and hold by 0.020 ns on 1 (run12: -2.101 and -0.938 ns), routing
+and antennas pass, port skew passes, and 2 clock pins and 15 capacitance pins
+(mostly SRAM data outputs) are over their limits. These figures come from
+`signoff run --only` on that database; the last whole sign-off run is run14's
+base variant, before the repair stage. Every open item is listed in
+`signoff/pending`. Runs are listed in `runs/README.md`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -46,36 +48,43 @@ listed in `runs/README.md`.
 | projection of one dump under engine load | 10,368 cycles | 5,514 | `tests/unit/backend/run.sh` |
 | raw dump at N = 1 | 288 cycles | 141 | `tests/unit/backend/run.sh` |
 | line and branch coverage | 90% / 90% | 99.59% (1,952 of 1,960) / 98.67% (815 of 826) | bench-ci, run10 |
-| mutants (all / control) | 85% / 70% | 93.3% (28 of 30) / 95% (19 of 20); the three survivors are proved to change no port | run12 sign-off, `make formal` |
+| mutants (all / control) | 85% / 70% | 93.3% (28 of 30) / 95% (19 of 20); the three survivors are proved to change no port | run14 whole run, `make formal` |
 | no control output unknown after reset | - | pass, both resets asserted together and released in either order | `make four-state` |
-| gate-level bench, synthesized and final netlists | every run passes | 24 of 24 | run12 sign-off |
 | cells at synthesis (planned size about 68,000, LANES = 8) | 93,000 (1.5 x 62,000) | 67,930 without buffers and ties | CI |
 | starting utilization and aspect | 52%, about 2:1 | 52.0%, 1.99 (core 2,709.60 x 1,360.80 um) | CI |
-| setup at global route, slow corner, 7.23 ns (6.94 ns) | 0 | -0.022 ns (-0.312 ns) | run14 (run12: -1.501 ns) |
-| hold at global route, slow and fast | 0 | +0.058 ns, -0.001 ns | run14 |
-| routing overflow at global route | 0 | 0, 6.52 m | run14 |
-| detailed-route violations | 0 | 0 | run14 |
-| antennas | 0 | 0 | run14, `signoff --only antenna` |
-| setup, routed, slow corner, 7.23 ns | 0 | -1.381 ns, 55 endpoints, TNS -17.9 ns | run14, `signoff --only slack` |
-| hold, routed, worst corner | 0 | -0.027 ns fast, 17 endpoints | run14, `signoff --only slack` |
-| port skew, core_clk, slow | 0.5 ns | pass | run14, `signoff --only clocks` (run12: 1.294 ns) |
-| clock slew, typical | 150 ps | 251 ps on 2 pins | run14, `signoff --only clocks` (run12: 47 pins) |
-| slew and capacitance pins, slow | 0 | 52 and 36 | run14, `signoff --only electrical` |
+| setup at global route, slow corner, 7.23 ns (6.94 ns) | 0 | -0.013 ns (-0.303 ns) | run15 (run12: -1.501 ns) |
+| hold at global route, slow and fast | 0 | +0.058 ns, -0.001 ns | run15 |
+| routing overflow at global route | 0 | 0, 6.52 m | run15 |
+| detailed-route violations and routing check | 0 | 0, pass | run15 after the repair stage, `signoff --only routing` |
+| antennas | 0 | pass | run15 after the repair stage, `signoff --only antenna` |
+| setup, routed, slow corner, 7.23 ns | 0 | -0.063 ns, 2 endpoints, TNS -0.095 ns | run15 after the repair stage, `signoff --only slack` (run14 whole run: -1.381 ns) |
+| hold, routed, worst corner | 0 | -0.020 ns fast, 1 endpoint | run15 after the repair stage (run14 whole run: -0.027 ns) |
+| port skew, core_clk, slow | 0.5 ns | pass | run15 after the repair stage, run14 whole run (run12: 1.294 ns) |
+| clock slew, typical | 150 ps | 250 ps on 2 pins | run15 after the repair stage (run12: 47 pins) |
+| slew and capacitance pins, slow | 0 | 1 and 15 | run15 after the repair stage (run14 whole run: 52 and 36) |
+| instances added or moved by the repair stage | - | 0.44% (342 added, 58 moved, 189 resized) | run15 after the repair stage |
+| LVS, DRC (kit deck, back end, front end, wells, latch-up) | clean | clean | run14 whole run |
+| gate-level bench, synthesized and final netlists | every run passes | 24 of 24 | run14 whole run |
+| power on the bench workload | - | 150.22 mW | run14 whole run |
+| static IR drop | 3% a rail | pass | run14 whole run |
 | core_clk arrival spread, slow | 0.8 ns | 0.845 ns (insertion 2.406 ns mean) | run14, `make check-targets` (run12: 1.796 ns) |
 | SRAM clock early against its capture register, slow | 0.5 to 1.0 ns | 0.622 to 1.155 ns; u_bank2 and u_bank3 over | run14, `make check-targets` |
-| power on the bench workload | - | 146.17 mW | run12 sign-off |
 | scan shift through every chain, final netlist | every chain | pass, 8 chains | run12, `make scan-shift` |
-| static IR drop | 3% a rail | pass, each rail fed at its 108 TopMetal1 pin shapes | run12 sign-off |
 | ECO revision at 144 MHz, at most 4% of instances | - | open: no signed-off base | - |
 
 "bench-ci" is `make bench-ci` (`signoff run --only
 lock,design,bench,mutants,coverage`) on the frozen RTL. run10 is `make signoff
-SIGNOFF_ARGS=--record` on the first floorplan at commit 6d5958b. run12 is the
-flow of commit caee3b4 at eight threads, judged by `make signoff
-SIGNOFF_ARGS=--record` started at commit 1afe84b. run14 is the flow of commit
-560f8e2 with the clock gates moved beside their roots after the tree
-(`flow/scripts/clock_gate_roots.tcl`, landed with this record), from run12's
-placement at eight threads, judged by `signoff run --only` as named.
+SIGNOFF_ARGS=--record` on the first floorplan at commit 6d5958b, and run12 the
+flow of commit caee3b4 judged the same way. run14 is the flow of commit
+1b52f10 without the slew margin at global route and the SRAM tap change, from
+run12's placement at eight threads; its whole run is `signoff run
+signoff/callington_cov.toml -D variant=base --record`, run by hand because the
+repair stage was not yet routing clean, and `runs/signoff.csv` is its record
+(SIGNOFF OPEN: every failure is listed in `signoff/pending`). run15 is run14's
+tree with the flow of commit 1b52f10 from global route on, and its repair
+stage is `make repair` with the round of this commit, judged by `signoff run
+--only` as named. The flow's SRAM tap change (`flow/scripts/sram_clock.tcl`)
+has run only in a trial of the tree stage.
 
 The planned size is corrected to about 68,000 cells (`doc/plan.rst`, Size).
 LANES = 8 is the lowest lane count that keeps the 18-cycle frame (six lanes

@@ -42,8 +42,19 @@ something have a record beside this table.
 | run12 | as above | detailed route (full iterations, two antenna rounds), fill, GDS | - | - | - | 0 | 0 | - | `run11_floorplan.rst` |
 | run12 | as above | whole sign-off run (routing, antennas, LVS, DRC clean; slack, clocks, electrical open) | -2.101 | -26.3 | -0.938 | 0 | 0 | 1,377,850 | `run12_signoff.rst` |
 | run12 repair | one routed repair round, 4 threads | `make repair`, then sign-off of routing, antennas, slack, clocks, electrical | -2.476 | -10.4 | -0.043 | - | 24 router | - | `run12_signoff.rst` |
+| X1 to X9 | run12's placement, clock structures before and after the tree | clock tree only (trials, 2 to 4 threads, no repair), placement estimates | - | - | - | - | - | - | `run13_clock_tree.rst` |
+| run13 | clock gates at their registers, channel leaves, scan port buffers, repair at global route | global route | -0.094 | -0.15 | +0.042 | 0 | - | 1,393,145 | `run13_clock_tree.rst` |
+| run13 | as above | detailed route, GDS; `signoff --only` slack, clocks, electrical, antenna, routing | -0.972 | -25.4 | -0.663 | 0 | 0 | - | `run13_clock_tree.rst` |
+| run13 repair | `make repair`, 4 threads | stopped in the detailed route after the antenna diodes (one net in shorts over an SRAM) | - | - | - | - | 258 | - | `run13_clock_tree.rst` |
+| run14 | as run13, clock gates moved beside their roots after the tree | global route | -0.022 | -0.04 | -0.001 | 0 | - | 1,392,617 | `run13_clock_tree.rst` |
+| run14 | as above | detailed route, GDS; whole sign-off run of the base variant (`--record`) | -1.381 | -17.9 | -0.027 | 0 | 0 | - | `run13_clock_tree.rst` |
+| run14 repair | `make repair`, design repair to half the slew limit | stopped in the detailed route after the antenna diodes (one net in shorts over `u_bank3`) | - | - | - | - | 128 | - | `run13_clock_tree.rst` |
+| run15 | as run14, nets held to half the slew limit at global route | global route | -0.013 | -0.02 | -0.001 | 0 | - | 1,395,277 | `run13_clock_tree.rst` |
+| run15 | as above | detailed route, GDS; `signoff --only` slack, clocks, electrical, antenna, routing | -0.562 | -7.3 | -0.065 | 0 | 0 | - | `run13_clock_tree.rst` |
+| run15 repair | `make repair` with the SRAM bodies closed to the router, 9 threads | repair stage, GDS; `signoff --only` as above | -0.063 | -0.09 | -0.020 | - | 0 | - | `run13_clock_tree.rst` |
 | ci | landed RTL | global placement, early sign-off, floorplan check | - | - | - | - | - | - | `run2_pipelined_placement.rst` |
 
 `signoff.csv` holds the main figures of the last whole sign-off run, written
-by `signoff` itself through `make signoff SIGNOFF_ARGS=--record` (run12); the
+by `signoff` itself with `--record` (run14, base variant, run by hand as
+`signoff run signoff/callington_cov.toml -D variant=base --record`); the
 record check compares each later whole run with it.
