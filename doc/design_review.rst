@@ -227,11 +227,11 @@ The layout of run10, the first pass to GDS, was reviewed with its sign-off run.
        database with sign-off's parasitics (``make repair``) follows, and
        ``make signoff`` judges its result. The dump path is now between the
        bank column and ``u_proj``, which stand back to back.
-     - run13 and run14 (``runs/run13_clock_tree.rst``): setup at global route
-       -0.022 ns (run12 -1.501 ns), extracted -1.381 ns on the dump
-       multiplexer's nets across the bank column; the repair stage closed
-       setup on its estimate but its detailed route left one net over
-       ``u_bank3`` in violation; open
+     - run15 and its repair stage (``runs/run13_clock_tree.rst``): setup at
+       global route -0.013 ns (run12 -1.501 ns), extracted -0.562 ns before
+       the repair stage and -0.063 ns on 2 endpoints after it, hold -0.020 ns
+       on 1, routing and antennas clean with the SRAM bodies closed to the
+       router while the stage routes; open
    * - CR5
      - The gate-level run ``test=backpressure`` fails from random start seed3
        on both netlists and passes on RTL.

@@ -228,3 +228,37 @@ capacitance misses left are mostly SRAM data outputs (``u_bank3`` ``A_DOUT[38]``
 at 96.7 fF against 64 fF), whose capture registers stand away from the
 pins, and the two clock pins are registers east of the bank column on a leaf
 whose driver the tree builder placed on the column's west side.
+
+First ECO round at 144 MHz
+--------------------------
+
+One ECO round (``make eco ECO_ROUNDS=1``) ran at 6.94444 ns from run15's
+routed base database before its repair stage, with that database's sign-off
+parasitics, because the repaired database's stored routes stopped the
+resizer (RSZ-0074, a net with an antenna diode whose global route reached 6
+of its pins). The round started from -0.851 ns (TNS -32.7 ns) on the
+extracted parasitics and ended at +0.002 ns on its own nominal extraction.
+``signoff run signoff/callington_cov_eco.toml -D start=base --only
+parasitics,slack,clocks,electrical,antenna,routing,frozen,equiv`` then gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - setup, slow, 6.94 ns
+     - -0.377 ns, 26 endpoints, TNS -4.34 ns (``g_lane[5].select_j[2]`` to
+       ``op_x_j[81]``)
+   * - hold
+     - -0.021 ns, 1 endpoint at the fast corner (``scan_in[1]``)
+   * - equivalence with the frozen netlist, frozen logic, pins and outline
+     - pass
+   * - routing, antennas
+     - pass
+   * - clock slew, slew and capacitance
+     - as run15 after its repair stage (2, 1 and 15 pins)
+   * - instances added or moved
+     - 0.45% of the base (346 added, 59 of them diodes; 62 moved; 200
+       resized)
+
+DRC, LVS and the rest of the ECO revision's sign-off were not run.

@@ -69,8 +69,8 @@ base variant, before the repair stage. Every open item is listed in
 | static IR drop | 3% a rail | pass | run14 whole run |
 | core_clk arrival spread, slow | 0.8 ns | 0.845 ns (insertion 2.406 ns mean) | run14, `make check-targets` (run12: 1.796 ns) |
 | SRAM clock early against its capture register, slow | 0.5 to 1.0 ns | 0.622 to 1.155 ns; u_bank2 and u_bank3 over | run14, `make check-targets` |
-| scan shift through every chain, final netlist | every chain | pass, 8 chains | run12, `make scan-shift` |
-| ECO revision at 144 MHz, at most 4% of instances | - | open: no signed-off base | - |
+| scan shift through every chain, final netlist | every chain | pass, 8 chains | run14, `make scan-shift` |
+| ECO revision at 144 MHz: setup at 6.94 ns, hold, instances added or moved (at most 4%) | 0, 0, 4% | -0.377 ns on 26 endpoints, -0.021 ns on 1, 0.45%; equivalence and frozen checks pass; DRC and LVS not run | eco15, one round from run15's base, `signoff --only` |
 
 "bench-ci" is `make bench-ci` (`signoff run --only
 lock,design,bench,mutants,coverage`) on the frozen RTL. run10 is `make signoff
@@ -91,15 +91,16 @@ LANES = 8 is the lowest lane count that keeps the 18-cycle frame (six lanes
 give 24 cycles). The eight lanes take 30% of the area at synthesis, the
 projection sequencer 19% and the shared multiply-accumulate 13%.
 
-Open work, in order: the routed repair stage's detailed route on the dump
-multiplexer's nets (one net over `u_bank3` left in shorts to the SRAM's
-supply stripes), then one `make signoff` from a clean checkout through the
-repair stage and the ECO rounds to 144 MHz, which start from -0.312 ns at
-6.94 ns at global route. The committed flow has two changes that run14 did not
-have: every net is held to half its slew limit in the repair at global route,
-and each SRAM clock pin is aimed at its own capture registers (at the tree
-stage all ten offsets came within 0.65 to 0.91 ns in a trial on run12's
-placement).
+Open work, in order: one `make signoff` from a clean checkout of the
+committed flow, whose SRAM tap change has run only in a trial of the tree
+stage (all ten offsets within 0.65 to 0.91 ns there); a second repair round
+for the last 0.063 ns of setup and 0.020 ns of hold, which needs the
+resizer's estimate of nets with antenna diodes fixed (RSZ-0074 on the
+repaired database); the two registers east of the bank column on a clock
+leaf driven from its west side; capture registers beside the SRAM data
+outputs over 64 fF; then ECO rounds until the ECO revision passes at
+6.94 ns (one round: -0.377 ns), its whole sign-off, the hand-off views of
+both revisions (`make handoff`, tried on run12's base) and the release.
 
 Known weaknesses of the checks:
 

@@ -52,6 +52,7 @@ something have a record beside this table.
 | run15 | as run14, nets held to half the slew limit at global route | global route | -0.013 | -0.02 | -0.001 | 0 | - | 1,395,277 | `run13_clock_tree.rst` |
 | run15 | as above | detailed route, GDS; `signoff --only` slack, clocks, electrical, antenna, routing | -0.562 | -7.3 | -0.065 | 0 | 0 | - | `run13_clock_tree.rst` |
 | run15 repair | `make repair` with the SRAM bodies closed to the router, 9 threads | repair stage, GDS; `signoff --only` as above | -0.063 | -0.09 | -0.020 | - | 0 | - | `run13_clock_tree.rst` |
+| eco15 | one ECO round at 6.94 ns from run15's base | ECO round, GDS; `signoff --only` of the ECO configuration (slack at 6.94 ns, clocks, electrical, antenna, routing, frozen, equiv) | -0.377 at 6.94 | -4.34 | -0.021 | - | 0 | - | `run13_clock_tree.rst` |
 | ci | landed RTL | global placement, early sign-off, floorplan check | - | - | - | - | - | - | `run2_pipelined_placement.rst` |
 
 `signoff.csv` holds the main figures of the last whole sign-off run, written
