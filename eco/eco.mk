@@ -20,11 +20,19 @@ ECO_ANTENNA_ROUNDS ?= 3
 # design repair to 50% of the slew limit and 80% of the capacitance limit
 ECO_SLEW_MARGIN ?= 50
 ECO_CAP_MARGIN ?= 20
+# setup repaired to this slack in ns: the round's own timing at its end stood
+# 0.2 to 0.38 ns above sign-off's on run15 (repair stage +0.313 against -0.063,
+# an ECO trial +0.123 against -0.079), since the nets that it changes are only
+# estimated until they are routed and extracted
+ECO_SETUP_MARGIN ?= 0.25
 # instances added or moved, in percent of the base (specification, ECO revision)
 ECO_LIMIT_PCT := 4.0
 REPAIR_PERIOD := 7.23379
 ECO_PERIOD := 6.94444
 
+# the round's scripts; a run of its own can take a copy, since OpenROAD reads a
+# script while it runs it and an edit in the meantime breaks the round
+ECO_SCRIPTS ?= $(FLOW_ROOT)/eco
 ECO_HOME = $(abspath $(ECO_WORK))
 ECO_RESULTS = $(ECO_HOME)/results/ihp-sg13g2/callington_cov
 ECO_REPORTS = $(ECO_HOME)/reports/ihp-sg13g2/callington_cov
@@ -36,20 +44,22 @@ ECO_ORFS = env TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile
 	$(ECO_HOME)/objects/sram_views/RM_IHPSG13_1P_256x64_c2_bm_bist_fast_1p32V_m55C.lib
 
 # one round: variant, start database, slow and fast parasitics, period, limit,
-# and the database that the changes are counted against
+# the database that the changes are counted against, and the estimate of the
+# nets that it changes (global_routing from the flow's database, placement from
+# a round's, see round.tcl)
 # The round writes 6_1_fill.odb and its SDC into its own variant, and the stock
 # final report and GDS steps build 6_final.* from there. An empty limit reports
 # the share of the base without holding the round to it.
 define eco_round
-	env ECO_START=$(2) ECO_SLOW_SPEF=$(3) ECO_FAST_SPEF=$(4) CORE_PERIOD=$(5) ECO_BASE=$(7) \
+	env ECO_START=$(2) ECO_SLOW_SPEF=$(3) ECO_FAST_SPEF=$(4) CORE_PERIOD=$(5) ECO_BASE=$(7) ECO_ESTIMATE=$(8) \
 		ECO_REPAIR_PASSES=$(ECO_REPAIR_PASSES) ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) \
-		ECO_ANTENNA_ROUNDS=$(ECO_ANTENNA_ROUNDS) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_CAP_MARGIN=$(ECO_CAP_MARGIN) \
-		$(ECO_ORFS) FLOW_VARIANT=$(1) run RUN_SCRIPT=$(FLOW_ROOT)/eco/round.tcl RUN_LOG_NAME_STEM=6_0_eco_round
+		ECO_ANTENNA_ROUNDS=$(ECO_ANTENNA_ROUNDS) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_CAP_MARGIN=$(ECO_CAP_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
+		$(ECO_ORFS) FLOW_VARIANT=$(1) run RUN_SCRIPT=$(ECO_SCRIPTS)/round.tcl RUN_LOG_NAME_STEM=6_0_eco_round
 	$(ECO_ORFS) FLOW_VARIANT=$(1) do-6_report do-gds
 	cp $(ECO_RESULTS)/$(1)/6_1_fill.sdc $(ECO_RESULTS)/$(1)/6_final.sdc
 	env ECO_BASE=$(7) ECO_RESULT=$(ECO_RESULTS)/$(1)/6_final.odb ECO_LIMIT_PCT=$(6) \
 		ECO_CHANGES_REPORT=$(ECO_REPORTS)/$(1)/6_eco_changes.rpt \
-		openroad -no_splash -no_init -exit $(FLOW_ROOT)/eco/count_changes.tcl
+		openroad -no_splash -no_init -exit $(ECO_SCRIPTS)/count_changes.tcl
 endef
 
 .PHONY: repair eco
@@ -58,7 +68,7 @@ endef
 REPAIR_DB = $(abspath $(REPAIR_START))
 REPAIR_SPEF = $(abspath $(REPAIR_PARASITICS))
 repair:
-	$(call eco_round,repair,$(REPAIR_DB),$(REPAIR_SPEF)/slow_1p08V_125C.spef,$(REPAIR_SPEF)/fast_1p32V_m40C.spef,$(REPAIR_PERIOD),,$(REPAIR_DB))
+	$(call eco_round,repair,$(REPAIR_DB),$(REPAIR_SPEF)/slow_1p08V_125C.spef,$(REPAIR_SPEF)/fast_1p32V_m40C.spef,$(REPAIR_PERIOD),,$(REPAIR_DB),global_routing)
 
 # ECO rounds at 144 MHz
 # Round 1 reads the parasitics that sign-off extracted from the repaired base, and each
@@ -72,7 +82,7 @@ eco_fast = $(if $(filter 1,$(1)),$(ECO_PARASITICS)/fast_1p32V_m40C.spef,$(call e
 
 define eco_round_rule
 $(ECO_REPORTS)/eco$(1)/6_eco_changes.rpt: $(if $(filter 1,$(1)),$(ECO_BASE_DB),$(ECO_REPORTS)/eco$(shell expr $(1) - 1)/6_eco_changes.rpt)
-	$$(call eco_round,eco$(1),$(call eco_start,$(1)),$(call eco_slow,$(1)),$(call eco_fast,$(1)),$(ECO_PERIOD),$(ECO_LIMIT_PCT),$(ECO_BASE_DB)) \
+	$$(call eco_round,eco$(1),$(call eco_start,$(1)),$(call eco_slow,$(1)),$(call eco_fast,$(1)),$(ECO_PERIOD),$(ECO_LIMIT_PCT),$(ECO_BASE_DB),placement) \
 		|| { mv $$@ $$@.failed; exit 1; }
 endef
 $(foreach round,$(shell seq 1 $(ECO_ROUNDS)),$(eval $(call eco_round_rule,$(round))))

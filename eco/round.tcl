@@ -1,5 +1,7 @@
 set ::eco_round 1
 source [file join [file dirname [info script]] count_changes.tcl]
+source [file join [file dirname [info script]] limit_buffers.tcl]
+source [file join [file dirname [info script]] clock_sinks.tcl]
 source $::env(SCRIPTS_DIR)/util.tcl
 
 proc slack_line {label} {
@@ -37,15 +39,20 @@ proc route_violations {report} {
     return $count
 }
 
-# start database, constraints at this round's period, routed parasitics
+# start database, routed parasitics, constraints at this round's period
+# The parasitics come first, as in sign-off, since the SDC takes each port's
+# reference register from the clock arrivals that it finds (at_mean_arrival):
+# read before them, it can choose another register than sign-off does, and the
+# port paths are then repaired against other budgets (run15's repair left
+# 0.020 ns of hold on scan_in[1] for sign-off to find).
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_START)
 set block [ord::get_db_block]
+source $::env(PLATFORM_DIR)/setRC.tcl
+log_cmd read_parasitics $::env(ECO_SLOW_SPEF) $::env(ECO_FAST_SPEF)
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC_FILE)
 set_propagated_clock [all_clocks]
-source $::env(PLATFORM_DIR)/setRC.tcl
-log_cmd read_parasitics $::env(ECO_SLOW_SPEF) $::env(ECO_FAST_SPEF)
 set report [list "round $::env(FLOW_VARIANT) at $::env(CORE_PERIOD) ns from $::env(ECO_START)"]
 lappend report [slack_line "start, read parasitics"]
 
@@ -76,9 +83,9 @@ foreach net [$block getNets] {
 # placement estimate takes each wire straight, although no signal crosses an
 # SRAM below Metal5: the first repair trial on run12 buffered nets across the
 # bank column for straight wires, and 48 of them broke the slew limit again
-# once routed. The block is therefore routed globally first, the changed nets
-# are estimated from those routes, and every other net keeps its extracted
-# parasitics. estimate_parasitics -global_routing fails once the incremental
+# once routed. The changed nets are therefore estimated from global routes
+# (those stored with the database, see below), and every other net keeps its
+# extracted parasitics. estimate_parasitics -global_routing fails once the incremental
 # route has started.
 # The nets that this round routes are planned with no track over the SRAMs,
 # where the first trial left one net in shorts to the Metal5 straps. Wires
@@ -95,9 +102,59 @@ foreach inst [$block getInsts] {
     }
 }
 log_cmd global_route {*}$::env(GLOBAL_ROUTE_ARGS)
-estimate_parasitics -global_routing
+# global_route routes no net that has wires: it takes the routes stored with
+# the database, and the flow's final database holds those of its global route.
+# A round writes back routes that the resizer can no longer follow: on run15's
+# repaired database, 17 nets missed a pin (EST-0026), and a second round then
+# stopped on one net after another with RSZ-0074 ("found route to 1 pins,
+# expected 2") on nets that the first round had not changed. A round from the
+# flow's database (ECO_ESTIMATE global_routing) therefore estimates the changed
+# nets from the stored routes, and a round from a round's database
+# (ECO_ESTIMATE placement) estimates them from placement, where a wire runs
+# straight even across an SRAM; the round after it reads their extraction.
+# Nets whose stored routes miss a pin lose their wires and routes and are
+# routed globally again; the detailed route below routes them anew.
+proc unrouted_nets {} {
+    tee -variable estimate_log -quiet {estimate_parasitics -global_routing}
+    set names [dict create]
+    foreach {all name} [regexp -all -inline {EST-0026\] Missing route to pin \S+ in net (\S+)\.} $estimate_log] {
+        dict set names $name 1
+    }
+    if {[regexp -all {EST-0026} $estimate_log] > 0 && [dict size $names] == 0} {
+        error "eco: EST-0026 lines that this round cannot read:\n$estimate_log"
+    }
+    return [dict keys $names]
+}
+set unrouted {}
+if {$::env(ECO_ESTIMATE) eq "global_routing"} {
+    set unrouted [unrouted_nets]
+    puts "eco: [llength $unrouted] nets whose stored routes miss a pin"
+    if {[llength $unrouted] > 0} {
+        foreach name $unrouted {
+            set net [$block findNet $name]
+            if {$net eq "NULL"} {
+                error "eco: net $name of EST-0026 not found"
+            }
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+            $net clearGuides
+        }
+        log_cmd global_route {*}$::env(GLOBAL_ROUTE_ARGS)
+        set left [unrouted_nets]
+        if {[llength $left] > 0} {
+            error "eco: nets still without a whole global route: $left"
+        }
+    }
+} elseif {$::env(ECO_ESTIMATE) eq "placement"} {
+    estimate_parasitics -placement
+} else {
+    error "eco: ECO_ESTIMATE is global_routing or placement, not $::env(ECO_ESTIMATE)"
+}
 log_cmd read_parasitics $::env(ECO_SLOW_SPEF) $::env(ECO_FAST_SPEF)
 lappend report [slack_line "global route, extraction"]
+lappend report "estimate of changed nets      $::env(ECO_ESTIMATE)"
+lappend report "nets routed globally again    [llength $unrouted]"
 global_route -start_incremental
 if {[info exists ::env(DONT_USE_CELLS)] && $::env(DONT_USE_CELLS) ne ""} {
     set_dont_use $::env(DONT_USE_CELLS)
@@ -110,7 +167,34 @@ if {[info exists ::env(DONT_USE_CELLS)] && $::env(DONT_USE_CELLS) ne ""} {
 # share of its limits instead.
 set ::env(SLEW_MARGIN) $::env(ECO_SLEW_MARGIN)
 set ::env(CAP_MARGIN) $::env(ECO_CAP_MARGIN)
-repair_design_helper
+# setup is repaired to a margin over the round's own estimate (eco.mk)
+set ::env(SETUP_SLACK_MARGIN) $::env(ECO_SETUP_MARGIN)
+
+# The resizer also stops on a net whose stored route it cannot follow to every
+# pin although the estimate found one (RSZ-0074 on _076358_, a three-pin net
+# that run15's first repair round had not changed). Such a net is held as it
+# is, and the step runs again from its start.
+set ::held_nets {}
+proc resize_step {args} {
+    for {set attempt 0} {$attempt < 40} {incr attempt} {
+        if {![catch {tee -variable ::resize_log $args} message]} {
+            return
+        }
+        if {![regexp {RSZ-0074\] [^\n]* and net '([^']+)'} $::resize_log all name]} {
+            error $message
+        }
+        set net [[ord::get_db_block] findNet $name]
+        if {$net eq "NULL" || [$net isDoNotTouch]} {
+            error "eco: RSZ-0074 again on net $name"
+        }
+        $net setDoNotTouch 1
+        lappend ::held_nets $name
+        puts "eco: net $name held as it is, [lindex $args 0] again"
+    }
+    error "eco: [lindex $args 0] stopped 40 times on RSZ-0074"
+}
+
+resize_step repair_design_helper
 set passes {}
 if {[info exists ::env(ECO_REPAIR_PASSES)] && $::env(ECO_REPAIR_PASSES) ne ""} {
     set passes [list -max_passes $::env(ECO_REPAIR_PASSES)]
@@ -118,8 +202,8 @@ if {[info exists ::env(ECO_REPAIR_PASSES)] && $::env(ECO_REPAIR_PASSES) ne ""} {
 # Buffer removal is left out, because removing a buffer merges the global
 # routes of its two nets, which fails on routes read back from the database
 # (GRT-0703).
-repair_timing_helper -setup -skip_buffer_removal {*}$passes
-repair_timing_helper -hold {*}$passes
+resize_step repair_timing_helper -setup -skip_buffer_removal {*}$passes
+resize_step repair_timing_helper -hold {*}$passes
 
 # rebuffer chains of this round
 # Chains of three or more new rebuffer cells are taken out again, named one by
@@ -162,9 +246,19 @@ if {[info exists next_in_chain]} {
 puts "rebuffer chains: [llength $chain_cells] new cells in chains of three or more"
 if {[llength $chain_cells] > 0} {
     remove_buffers {*}$chain_cells
-    repair_timing_helper -setup -skip_buffer_removal {*}$passes
-    repair_timing_helper -hold {*}$passes
+    resize_step repair_timing_helper -setup -skip_buffer_removal {*}$passes
+    resize_step repair_timing_helper -hold {*}$passes
 }
+
+# pins over a limit on their extracted parasitics (see limit_buffers.tcl)
+set limit_count [limit_buffers sg13g2_buf_4]
+puts "eco: $limit_count buffers for pins over a slew or capacitance limit"
+
+# registers clocked from far away join a leaf beside them (see clock_sinks.tcl)
+# This edits the database directly, which the estimate of the repairs above
+# does not follow (EST-0104 in the next timing update), so it comes after the
+# last timing query of the round; the extraction at the end times it.
+set clock_sink_count [clock_sinks]
 
 # legalize with every unchanged cell locked
 set locked {}
@@ -302,6 +396,9 @@ foreach obstruction $sram_holds {
 check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas.rpt
 
 # fill and supplies
+foreach name $::held_nets {
+    [$block findNet $name] setDoNotTouch 0
+}
 $clock_net setDoNotTouch 0
 foreach iterm [$clock_net getITerms] {
     [$iterm getInst] setDoNotTouch 0
@@ -319,6 +416,9 @@ write_spef $::env(OBJECTS_DIR)/6_eco.spef
 log_cmd read_parasitics $::env(OBJECTS_DIR)/6_eco.spef $::env(OBJECTS_DIR)/6_eco.spef
 lappend report [slack_line "end, nominal extraction"]
 lappend report "routing violations          [route_violations $::env(REPORTS_DIR)/6_eco_drc.rpt]"
+lappend report "buffers for pins over a limit  $limit_count"
+lappend report "registers moved to a near clock leaf  $clock_sink_count"
+lappend report "nets held on RSZ-0074       [llength $::held_nets] [join $::held_nets { }]"
 lappend report "antenna nets                [check_antennas]"
 
 lappend report "" "this round against its start"
