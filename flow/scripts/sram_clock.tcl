@@ -175,7 +175,10 @@ foreach entry $::sram_clock_nets {
         }
         $buffer setLocation $x [expr {$y + [$buffer_master getHeight]}]
         $buffer setPlacementStatus PLACED
-        set delayed [odb::dbNet_create $block "sram_clock_delay_$suffix"]
+        # the net's name differs from the buffer's: the netlist writer puts both
+        # into one Verilog scope, and with equal names run16's sign-off found
+        # the net into u_bank2's A_CLK without parasitics
+        set delayed [odb::dbNet_create $block "sram_clock_delayed_$suffix"]
         $delayed setSigType CLOCK
         [$buffer findITerm A] connect $feed
         [$buffer findITerm X] connect $delayed
