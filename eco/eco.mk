@@ -71,17 +71,24 @@ repair:
 	$(call eco_round,repair,$(REPAIR_DB),$(REPAIR_SPEF)/slow_1p08V_125C.spef,$(REPAIR_SPEF)/fast_1p32V_m40C.spef,$(REPAIR_PERIOD),,$(REPAIR_DB),global_routing)
 
 # ECO rounds at 144 MHz
-# Round 1 reads the parasitics that sign-off extracted from the repaired base, and each
-# later round the extraction of the final report before it. A round is done
-# when its change report passes. The last round is copied to the variant eco,
-# which the ECO sign-off configuration reads.
-eco_previous = $(ECO_RESULTS)/eco$(shell expr $(1) - 1)/6_final
-eco_start = $(if $(filter 1,$(1)),$(ECO_BASE_DB),$(call eco_previous,$(1)).odb)
-eco_slow = $(if $(filter 1,$(1)),$(ECO_PARASITICS)/slow_1p08V_125C.spef,$(call eco_previous,$(1)).spef)
-eco_fast = $(if $(filter 1,$(1)),$(ECO_PARASITICS)/fast_1p32V_m40C.spef,$(call eco_previous,$(1)).spef)
+# Round 1 reads the parasitics that sign-off extracted from the repaired base,
+# and each later round sign-off's extraction of the round before it (the final
+# report's own extraction is one nominal corner: a second round on it on run15
+# started 0.2 ns above sign-off's slow corner and repaired 5 endpoints). A round
+# is done when its change report passes. The last round is copied to the
+# variant eco, which the ECO sign-off configuration reads.
+ECO_SIGNOFF_HOME = $(FLOW_ROOT)/build/flow/results/ihp-sg13g2/callington_cov
+eco_extraction = $(FLOW_ROOT)/build/signoff/callington_cov_eco$(1)
+eco_previous = $(shell expr $(1) - 1)
+eco_start = $(if $(filter 1,$(1)),$(ECO_BASE_DB),$(ECO_RESULTS)/eco$(call eco_previous,$(1))/6_final.odb)
+eco_slow = $(if $(filter 1,$(1)),$(ECO_PARASITICS),$(call eco_extraction,$(call eco_previous,$(1)))/parasitics)/slow_1p08V_125C.spef
+eco_fast = $(if $(filter 1,$(1)),$(ECO_PARASITICS),$(call eco_extraction,$(call eco_previous,$(1)))/parasitics)/fast_1p32V_m40C.spef
+eco_extract = signoff run $(ECO_CONFIG) -j $(ECO_CORES) --only parasitics --out $(call eco_extraction,$(1)) \
+	-D round=$(shell realpath -m --relative-to=$(ECO_SIGNOFF_HOME) $(ECO_RESULTS)/eco$(1))
 
 define eco_round_rule
-$(ECO_REPORTS)/eco$(1)/6_eco_changes.rpt: $(if $(filter 1,$(1)),$(ECO_BASE_DB),$(ECO_REPORTS)/eco$(shell expr $(1) - 1)/6_eco_changes.rpt)
+$(ECO_REPORTS)/eco$(1)/6_eco_changes.rpt: $(if $(filter 1,$(1)),$(ECO_BASE_DB),$(ECO_REPORTS)/eco$(call eco_previous,$(1))/6_eco_changes.rpt)
+	$(if $(filter 1,$(1)),,$$(call eco_extract,$(call eco_previous,$(1))))
 	$$(call eco_round,eco$(1),$(call eco_start,$(1)),$(call eco_slow,$(1)),$(call eco_fast,$(1)),$(ECO_PERIOD),$(ECO_LIMIT_PCT),$(ECO_BASE_DB),placement) \
 		|| { mv $$@ $$@.failed; exit 1; }
 endef

@@ -87,16 +87,19 @@ foreach net [$block getNets] {
 # (those stored with the database, see below), and every other net keeps its
 # extracted parasitics. estimate_parasitics -global_routing fails once the incremental
 # route has started.
-# The nets that this round routes are planned with no track over the SRAMs,
-# where the first trial left one net in shorts to the Metal5 straps. Wires
-# that stay keep their routes.
+# The nets that this round routes are planned with no track over the SRAMs
+# below Metal5, where the first trial left one net in shorts. Metal5 stays open
+# over them, as in the flow's own route: with it closed as well, run16's repair
+# rerouted stage_data[167], which must cross u_ct3 after its antenna diode,
+# on Metal4 over the macro's body and supply stripes, in 29 to 41 shorts
+# through every retry. Wires that stay keep their routes.
 set dbu [$block getDbUnitsPerMicron]
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
         set box [$inst getBBox]
         set region [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}] \
             [expr {double([$box xMax]) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
-        foreach layer {Metal2 Metal3 Metal4 Metal5} {
+        foreach layer {Metal2 Metal3 Metal4} {
             set_global_routing_region_adjustment $region -layer $layer -adjustment 1.0
         }
     }

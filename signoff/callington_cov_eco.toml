@@ -5,14 +5,16 @@ design = "design.json"
 patience = 4
 
 # the routed database that the ECO starts from: base, or repair after the
-# routed repair stage
+# routed repair stage; and the round to judge: eco, the last one, or ecoN for
+# the extraction that round N+1 reads
 [vars]
 start = "repair"
+round = "eco"
 
 [files]
 synth = "build/flow/results/ihp-sg13g2/callington_cov/base/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/callington_cov/eco/6_final.odb"
-gds = "build/flow/results/ihp-sg13g2/callington_cov/eco/6_final.gds"
+odb = "build/flow/results/ihp-sg13g2/callington_cov/$round/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/callington_cov/$round/6_final.gds"
 
 [[mode]]
 name = "func"
