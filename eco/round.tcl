@@ -89,10 +89,8 @@ foreach net [$block getNets] {
 # route has started.
 # The nets that this round routes are planned with no track over the SRAMs
 # below Metal5, where the first trial left one net in shorts. Metal5 stays open
-# over them, as in the flow's own route: with it closed as well, run16's repair
-# rerouted stage_data[167], which must cross u_ct3 after its antenna diode,
-# on Metal4 over the macro's body and supply stripes, in 29 to 41 shorts
-# through every retry. Wires that stay keep their routes.
+# over them, as in the flow's own route (run15's second ECO trial routed clean
+# so). Wires that stay keep their routes.
 set dbu [$block getDbUnitsPerMicron]
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
@@ -345,6 +343,13 @@ proc violating_nets {report} {
     return $nets
 }
 
+# A net that the router leaves in violation is routed again from a global
+# route of its own. After its antenna diode, run16's and run17's repair rounds
+# planned stage_data[167] straight across u_ct3 on Metal4, although no signal
+# crosses an SRAM upright below Metal5 and the channel it enters opens at both
+# ends; with its wires alone destroyed, it stayed in the same 11 to 41 shorts
+# through every retry. With its stored route cleared too, the global router
+# plans it again around the macros, whose bodies are closed to it.
 proc route_until_clean {route_args} {
     log_cmd detailed_route {*}$route_args
     for {set retry 0} {$retry < 2} {incr retry} {
@@ -352,12 +357,14 @@ proc route_until_clean {route_args} {
         if {[llength $stuck] == 0} {
             return
         }
-        puts "eco: [llength $stuck] nets left in violation, routed again"
+        puts "eco: [llength $stuck] nets left in violation, routed again from a new global route"
         foreach net $stuck {
             if {[$net getWire] ne "NULL"} {
                 odb::dbWire_destroy [$net getWire]
             }
+            $net clearGuides
         }
+        log_cmd global_route {*}$::env(GLOBAL_ROUTE_ARGS)
         log_cmd detailed_route {*}$route_args
     }
 }
