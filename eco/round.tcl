@@ -2,6 +2,7 @@ set ::eco_round 1
 source [file join [file dirname [info script]] count_changes.tcl]
 source [file join [file dirname [info script]] limit_buffers.tcl]
 source [file join [file dirname [info script]] clock_sinks.tcl]
+source [file join [file dirname [info script]] gate_buffers.tcl]
 source $::env(SCRIPTS_DIR)/util.tcl
 
 proc slack_line {label} {
@@ -160,6 +161,11 @@ global_route -start_incremental
 if {[info exists ::env(DONT_USE_CELLS)] && $::env(DONT_USE_CELLS) ne ""} {
     set_dont_use $::env(DONT_USE_CELLS)
 }
+
+# clock gates that drive long wires get a buffer beside them (see
+# gate_buffers.tcl), ahead of the repairs, which then see their registers'
+# new clock arrivals
+set gate_buffer_count [gate_buffers sg13g2_buf_16]
 # Slews within the library's limit of 2.5 ns still cost whole cycles on the
 # nets that cross the SRAM columns: the worst setup path of run13 ran through
 # a nand2 and an a22oi at 1.9 and 2.8 ns of slew on 205 and 215 fF, which the
@@ -428,6 +434,7 @@ lappend report [slack_line "end, nominal extraction"]
 lappend report "routing violations          [route_violations $::env(REPORTS_DIR)/6_eco_drc.rpt]"
 lappend report "buffers for pins over a limit  $limit_count"
 lappend report "registers moved to a near clock leaf  $clock_sink_count"
+lappend report "buffers beside clock gates      $gate_buffer_count"
 lappend report "nets held on RSZ-0074       [llength $::held_nets] [join $::held_nets { }]"
 lappend report "antenna nets                [check_antennas]"
 
