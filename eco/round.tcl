@@ -161,11 +161,6 @@ global_route -start_incremental
 if {[info exists ::env(DONT_USE_CELLS)] && $::env(DONT_USE_CELLS) ne ""} {
     set_dont_use $::env(DONT_USE_CELLS)
 }
-
-# clock gates that drive long wires get a buffer beside them (see
-# gate_buffers.tcl), ahead of the repairs, which then see their registers'
-# new clock arrivals
-set gate_buffer_count [gate_buffers sg13g2_buf_16]
 # Slews within the library's limit of 2.5 ns still cost whole cycles on the
 # nets that cross the SRAM columns: the worst setup path of run13 ran through
 # a nand2 and an a22oi at 1.9 and 2.8 ns of slew on 205 and 215 fF, which the
@@ -202,6 +197,13 @@ proc resize_step {args} {
 }
 
 resize_step repair_design_helper
+
+# clock gates that drive long wires get a buffer beside them (see
+# gate_buffers.tcl), ahead of the timing repairs, which then see their
+# registers' new clock arrivals. Placed ahead of the design repair, the first
+# of them stopped the round in the detailed placer's legality query (SIGFPE in
+# Opendp::pointOffMacro) on run17.
+set gate_buffer_count [gate_buffers sg13g2_buf_16]
 set passes {}
 if {[info exists ::env(ECO_REPAIR_PASSES)] && $::env(ECO_REPAIR_PASSES) ne ""} {
     set passes [list -max_passes $::env(ECO_REPAIR_PASSES)]
