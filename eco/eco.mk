@@ -1,10 +1,13 @@
 # routed repair and ECO rounds
 # The repair stage starts from the flow's final database with the parasitics
-# that sign-off extracts from it. The ECO revision starts from the repaired,
-# signed-off base with the parasitics of its sign-off run.
+# that sign-off extracts from it (round repair1), and a second round (repair)
+# starts from the first with sign-off's extraction of it. The ECO revision
+# starts from the repaired, signed-off base with the parasitics of its sign-off
+# run.
 ECO_WORK ?= $(FLOW_WORK)
 REPAIR_START ?= $(FLOW_RESULTS)/6_final.odb
 REPAIR_PARASITICS ?= $(FLOW_ROOT)/build/signoff/callington_cov_base/parasitics
+REPAIR1_OUT ?= $(FLOW_ROOT)/build/signoff/callington_cov_repair1
 ECO_BASE ?= $(ECO_RESULTS)/repair/6_final.odb
 ECO_BASE_PARASITICS ?= $(FLOW_ROOT)/build/signoff/callington_cov/parasitics
 ECO_ROUNDS ?= 2
@@ -62,13 +65,22 @@ define eco_round
 		openroad -no_splash -no_init -exit $(ECO_SCRIPTS)/count_changes.tcl
 endef
 
-.PHONY: repair eco
+.PHONY: repair1 repair eco
 
-# routed repair of the base at its own period
+# routed repair of the base at its own period, in two rounds
+# One round on run17 closed its own estimate at +0.14 ns (nominal extraction),
+# and sign-off then found -0.153 ns on 3 endpoints behind
+# g_lane[5].select_j[2], a flop of the smallest drive into a chain of nine
+# buffers. The second round reads sign-off's extraction of the first and
+# estimates the nets that it changes from placement (see round.tcl).
 REPAIR_DB = $(abspath $(REPAIR_START))
 REPAIR_SPEF = $(abspath $(REPAIR_PARASITICS))
-repair:
-	$(call eco_round,repair,$(REPAIR_DB),$(REPAIR_SPEF)/slow_1p08V_125C.spef,$(REPAIR_SPEF)/fast_1p32V_m40C.spef,$(REPAIR_PERIOD),,$(REPAIR_DB),global_routing)
+repair1:
+	$(call eco_round,repair1,$(REPAIR_DB),$(REPAIR_SPEF)/slow_1p08V_125C.spef,$(REPAIR_SPEF)/fast_1p32V_m40C.spef,$(REPAIR_PERIOD),,$(REPAIR_DB),global_routing)
+
+repair: repair1
+	signoff run $(CONFIG) -j $(ECO_CORES) -D variant=repair1 --only parasitics --out $(REPAIR1_OUT)
+	$(call eco_round,repair,$(ECO_RESULTS)/repair1/6_final.odb,$(REPAIR1_OUT)/parasitics/slow_1p08V_125C.spef,$(REPAIR1_OUT)/parasitics/fast_1p32V_m40C.spef,$(REPAIR_PERIOD),,$(REPAIR_DB),placement)
 
 # ECO rounds at 144 MHz
 # Round 1 reads the parasitics that sign-off extracted from the repaired base,
