@@ -215,9 +215,13 @@ The layout of run10, the first pass to GDS, was reviewed with its sign-off run.
        fanout limit get one more level (``clock_fanout.tcl``). Each SRAM's
        clock offset is judged against its own capture register.
      - run14 (``runs/run13_clock_tree.rst``): port skew passes (run12
-       1.294 ns), extracted hold -0.027 ns (run12 -0.938 ns), clock slew over
-       the limit on 2 pins (run12 47), whose leaf driver stands on the far
-       side of the bank column; open
+       1.294 ns), extracted hold -0.027 ns (run12 -0.938 ns). run17 after its
+       first repair round (``runs/run16_closure.rst``), whole run: clocks pass
+       (tree, port skew, clock slew; the two registers that the tree builder
+       hung on branch buffers across the bank column now join a leaf beside
+       them, and each lane clock gate that drives a long wire has a buffer
+       beside it), all ten SRAM offsets within 0.587 to 0.940 ns; open: the
+       arrival spread, 0.921 ns against 0.8 ns (``make check-targets``)
    * - CR4
      - Routed timing was never repaired, and the worst setup path of run10 is
        an unbuffered dump net routed across the east column.
@@ -225,13 +229,16 @@ The layout of run10, the first pass to GDS, was reviewed with its sign-off run.
      - Setup and hold are repaired on the global routes, with every net held
        to half its slew limit there. A scripted repair stage on the routed
        database with sign-off's parasitics (``make repair``) follows, and
-       ``make signoff`` judges its result. The dump path is now between the
+       ``make signoff`` judges its result. It runs in two rounds, the second
+       on sign-off's extraction of the first, and buffers pins that stay over
+       a limit on the extracted parasitics. The dump path is now between the
        bank column and ``u_proj``, which stand back to back.
      - run15 and its repair stage (``runs/run13_clock_tree.rst``): setup at
        global route -0.013 ns (run12 -1.501 ns), extracted -0.562 ns before
-       the repair stage and -0.063 ns on 2 endpoints after it, hold -0.020 ns
-       on 1, routing and antennas clean with the SRAM bodies closed to the
-       router while the stage routes; open
+       the repair stage. run17 (``runs/run16_closure.rst``): extracted
+       -0.519 ns at the base, -0.153 ns on 3 endpoints after the first repair
+       round (whole run: routing, antennas, LVS clean) and -0.059 ns on 3 after
+       the second, with hold -0.008 ns on 1; open
    * - CR5
      - The gate-level run ``test=backpressure`` fails from random start seed3
        on both netlists and passes on RTL.

@@ -11,8 +11,8 @@ Hand-off views
 ``make handoff`` writes the views of both revisions, the base at 7.23379 ns
 under ``build/handoff/base/`` and the ECO revision at 6.94444 ns under
 ``build/handoff/eco/``. ``make handoff-base`` writes the base alone. Each view
-is written from the revision's final database or copied from its sign-off
-run, and a revision whose database or sign-off parasitics are missing stops
+is written from the revision's final database (for the base, the one after
+the routed repair stage) or copied from its sign-off run, and a revision whose database or sign-off parasitics are missing stops
 the target. None of the views is kept in the repository.
 
 .. list-table::

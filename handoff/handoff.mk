@@ -1,5 +1,6 @@
 # hand-off views of the base and the ECO revision
-HANDOFF_BASE_DB ?= $(FLOW_RESULTS)/6_final.odb
+# the base as signed off: the flow's database after the routed repair stage
+HANDOFF_BASE_DB ?= $(ECO_RESULTS)/repair/6_final.odb
 HANDOFF_ECO_DB ?= $(ECO_RESULTS)/eco/6_final.odb
 HANDOFF_BASE_PARASITICS ?= $(FLOW_ROOT)/build/signoff/callington_cov/parasitics
 HANDOFF_ECO_PARASITICS ?= $(FLOW_ROOT)/build/signoff/callington_cov_eco/parasitics

@@ -156,8 +156,9 @@ estimate in sum, and 1.55 to 1.94 times at the 90th percentile, so a uniform
 correction of the wire model would not reach the tail.
 
 The routed repair stage (``make repair``, ``eco/round.tcl``) reads the
-extracted parasitics, plans the nets that it changes on a fresh global route,
-and holds every net to half of its slew limit and 80% of its capacitance
+extracted parasitics, estimates the nets that it changes from global routes
+(those stored with the database, not a fresh route, as ``run16_closure.rst``
+found), and holds every net to half of its slew limit and 80% of its capacitance
 limit. On run14 this buffered 332 nets and resized 260 cells, and setup repair
 then closed the estimate from -0.805 ns to +0.012 ns with hold at +0.050 ns.
 Its detailed route was clean, but after the antenna diodes one net,

@@ -9,7 +9,7 @@ out with up to two interferer directions projected out. It is one flat block in
 IHP SG13G2 with ten 256x64 SRAMs, built for 138.24 MHz (base revision) and to
 be raised to 144 MHz by timing ECO on the routed base database.
 
-![routed layout of run15 after the repair stage](doc/layout.png)
+![routed layout of run17 after its second repair round](doc/layout.png)
 
 The specification is in `doc/` (reStructuredText): `plan.rst` (size,
 floorplan, clocking, sizes and margins), `interface.rst` (ports, registers,
@@ -26,18 +26,28 @@ at both ends, holds the channels to 40% placement density, and puts `u_proj`
 on the bank column and `u_eig` on the north edge. It routes without overflow
 or violation.
 
-The clock tree now has a structure of its own (`doc/plan.rst`, Clock tree;
+The clock tree has a structure of its own (`doc/plan.rst`, Clock tree;
 `runs/run13_clock_tree.rst`): clock gates at their registers and beside their
-own tree's root, leaves for the registers inside the channels, and timing
-repaired on the global routes with every net held to half its slew limit.
-The routed repair stage (`make repair`) then works on the extracted
-parasitics. On run15 after its repair, setup misses by 0.063 ns on 2
-endpoints and hold by 0.020 ns on 1 (run12: -2.101 and -0.938 ns), routing
-and antennas pass, port skew passes, and 2 clock pins and 15 capacitance pins
-(mostly SRAM data outputs) are over their limits. These figures come from
-`signoff run --only` on that database; the last whole sign-off run is run14's
-base variant, before the repair stage. Every open item is listed in
-`signoff/pending`. Runs are listed in `runs/README.md`.
+own tree's root, leaves for the registers inside the channels, SRAM taps
+aimed at their own capture registers, and timing repaired on the global routes
+with every net held to half its slew limit. The routed repair stage
+(`make repair`, `eco/round.tcl`) then works in two rounds on sign-off's
+extraction: it buffers pins still over a limit, moves registers clocked from
+far away onto a leaf beside them, and puts a buffer beside each clock gate
+that drives a long wire (`runs/run16_closure.rst`).
+
+run17 is the committed flow from a clean build (run16's synthesis and
+placement, the tree and everything after it rebuilt). Its first repair round
+has had a whole sign-off run (variant `repair1`): every check that has
+finished passes except setup, -0.153 ns on 3 of 19,334 endpoints behind one
+weak select register, and one SRAM data output 0.33 fF over its 64 fF limit;
+routing, antennas, LVS, clocks, port skew, IR drop, power, gate-level
+simulation and the mutants pass. Its DRC decks were still running at this
+commit (see `runs/run16_closure.rst` for the state when they end). The
+second repair round (variant `repair`, which `make signoff` judges) brings
+setup to -0.059 ns on 3 endpoints with hold -0.008 ns on 1, by `signoff run
+--only`. Every open item is listed in `signoff/pending`. Runs are listed in
+`runs/README.md`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -52,55 +62,55 @@ base variant, before the repair stage. Every open item is listed in
 | no control output unknown after reset | - | pass, both resets asserted together and released in either order | `make four-state` |
 | cells at synthesis (planned size about 68,000, LANES = 8) | 93,000 (1.5 x 62,000) | 67,930 without buffers and ties | CI |
 | starting utilization and aspect | 52%, about 2:1 | 52.0%, 1.99 (core 2,709.60 x 1,360.80 um) | CI |
-| setup at global route, slow corner, 7.23 ns (6.94 ns) | 0 | -0.013 ns (-0.303 ns) | run15 (run12: -1.501 ns) |
-| hold at global route, slow and fast | 0 | +0.058 ns, -0.001 ns | run15 |
-| routing overflow at global route | 0 | 0, 6.52 m | run15 |
-| detailed-route violations and routing check | 0 | 0, pass | run15 after the repair stage, `signoff --only routing` |
-| antennas | 0 | pass | run15 after the repair stage, `signoff --only antenna` |
-| setup, routed, slow corner, 7.23 ns | 0 | -0.063 ns, 2 endpoints, TNS -0.095 ns | run15 after the repair stage, `signoff --only slack` (run14 whole run: -1.381 ns) |
-| hold, routed, worst corner | 0 | -0.020 ns fast, 1 endpoint | run15 after the repair stage (run14 whole run: -0.027 ns) |
-| port skew, core_clk, slow | 0.5 ns | pass | run15 after the repair stage, run14 whole run (run12: 1.294 ns) |
-| clock slew, typical | 150 ps | 250 ps on 2 pins | run15 after the repair stage (run12: 47 pins) |
-| slew and capacitance pins, slow | 0 | 1 and 15 | run15 after the repair stage (run14 whole run: 52 and 36) |
-| instances added or moved by the repair stage | - | 0.44% (342 added, 58 moved, 189 resized) | run15 after the repair stage |
-| LVS, DRC (kit deck, back end, front end, wells, latch-up) | clean | clean | run14 whole run |
-| gate-level bench, synthesized and final netlists | every run passes | 24 of 24 | run14 whole run |
-| power on the bench workload | - | 150.22 mW | run14 whole run |
-| static IR drop | 3% a rail | pass | run14 whole run |
-| core_clk arrival spread, slow | 0.8 ns | 0.845 ns (insertion 2.406 ns mean) | run14, `make check-targets` (run12: 1.796 ns) |
-| SRAM clock early against its capture register, slow | 0.5 to 1.0 ns | 0.622 to 1.155 ns; u_bank2 and u_bank3 over | run14, `make check-targets` |
-| scan shift through every chain, final netlist | every chain | pass, 8 chains | run14, `make scan-shift` |
-| ECO revision at 144 MHz: setup at 6.94 ns, hold, instances added or moved (at most 4%) | 0, 0, 4% | -0.377 ns on 26 endpoints, -0.021 ns on 1, 0.45%; equivalence and frozen checks pass; DRC and LVS not run | eco15, one round from run15's base, `signoff --only` |
+| routing overflow and wirelength at global route | 0 | 0, 6.53 m | run17 (run15: 0, 6.52 m) |
+| setup and hold after the repair at global route (the resizer's estimate) | 0 | +0.002 ns, +0.050 ns | run17 |
+| detailed-route violations and routing check | 0 | 0, pass | run17 repair1 whole run; run17 repair, `signoff --only routing` |
+| antennas | 0 | pass | run17 repair1 whole run; run17 repair |
+| setup, routed, slow corner, 7.23 ns | 0 | -0.153 ns, 3 endpoints, TNS -0.197 ns (second round: -0.059 ns, 3 endpoints) | run17 repair1 whole run; run17 repair, `signoff --only slack` |
+| hold, routed, worst corner | 0 | pass (second round: -0.008 ns fast, 1 endpoint) | run17 repair1 whole run; run17 repair |
+| clocks: tree, port skew, clock slew at typical (150 ps) | pass | pass | run17 repair1 whole run (run15: 250 ps on 2 pins) |
+| slew and capacitance pins, slow | 0 | 0 and 1 (`u_bank3` `A_DOUT[47]`, 64.33 fF against 64 fF) | run17 repair1 whole run (run15 repaired: 1 and 15) |
+| instances added or moved by the repair stage | - | 0.42% after round 1, 0.53% after round 2 | run17 repair1, repair |
+| LVS | clean | clean | run17 repair1 whole run |
+| DRC (kit deck, back end, front end, wells, latch-up) | clean | clean in run14's whole run; run17's still running at this commit | run14 whole run |
+| gate-level bench, synthesized and final netlists | every run passes | 24 of 24 | run17 repair1 whole run |
+| power on the bench workload, static IR drop | -, 3% a rail | 150.42 mW (the sum of the power check's list of instances); IR pass | run17 repair1 whole run |
+| core_clk arrival spread, slow | 0.8 ns | 0.921 ns (2.113 to 3.033 ns; run16's base 1.016 ns) | run17 repair1, `make check-targets` |
+| SRAM clock early against its capture register, slow | 0.5 to 1.0 ns | 0.587 to 0.940 ns, all ten within | run17 repair1, `make check-targets` |
+| scan shift through every chain, final netlist | every chain | pass, 8 chains | run17 repair1, `make scan-shift` |
+| four-state simulation | no control output unknown | pass | run17 repair1 own checks |
+| ECO revision at 144 MHz: setup at 6.94 ns, hold, instances added or moved (at most 4%) | 0, 0, 4% | +0.026 ns, +0.033 ns, within 0.4%; all eight checks run pass; DRC, LVS and the whole ECO sign-off not run | eco15r2: two ECO rounds from run15's repaired base, `signoff --only` |
 
 "bench-ci" is `make bench-ci` (`signoff run --only
-lock,design,bench,mutants,coverage`) on the frozen RTL. run10 is `make signoff
-SIGNOFF_ARGS=--record` on the first floorplan at commit 6d5958b, and run12 the
-flow of commit caee3b4 judged the same way. run14 is the flow of commit
-1b52f10 without the slew margin at global route and the SRAM tap change, from
-run12's placement at eight threads; its whole run is `signoff run
-signoff/callington_cov.toml -D variant=base --record`, run by hand because the
-repair stage was not yet routing clean, and `runs/signoff.csv` is its record
-(SIGNOFF OPEN: every failure is listed in `signoff/pending`). run15 is run14's
-tree with the flow of commit 1b52f10 from global route on, and its repair
-stage is `make repair` with the round of this commit, judged by `signoff run
---only` as named. The flow's SRAM tap change (`flow/scripts/sram_clock.tcl`)
-has run only in a trial of the tree stage.
+lock,design,bench,mutants,coverage`) on the frozen RTL. run14 and earlier runs
+are described in `runs/README.md`. run16 is `make final` from an empty build
+folder at commit 463812d; run17 is run16's synthesis and placement with the
+flow of commit 5956911 from the tree on, and its repair rounds are those of
+this commit's `eco/round.tcl` (`make repair`, eight threads). The run17
+repair1 whole run is `signoff run signoff/callington_cov.toml -j 15 -D
+variant=repair1 --record`, run by hand on the first round because the second
+round's database came later; the own checks ran on its netlist and database
+with the parasitics that it extracted (`make -k own-checks`). `make signoff`
+runs the same steps on the second round's variant. The ECO rows come from
+trials on run15's repaired database before the setup margin and the gate
+buffers were added to the round (`runs/run16_closure.rst`).
 
 The planned size is corrected to about 68,000 cells (`doc/plan.rst`, Size).
 LANES = 8 is the lowest lane count that keeps the 18-cycle frame (six lanes
 give 24 cycles). The eight lanes take 30% of the area at synthesis, the
 projection sequencer 19% and the shared multiply-accumulate 13%.
 
-Open work, in order: one `make signoff` from a clean checkout of the
-committed flow, whose SRAM tap change has run only in a trial of the tree
-stage (all ten offsets within 0.65 to 0.91 ns there); a second repair round
-for the last 0.063 ns of setup and 0.020 ns of hold, which needs the
-resizer's estimate of nets with antenna diodes fixed (RSZ-0074 on the
-repaired database); the two registers east of the bank column on a clock
-leaf driven from its west side; capture registers beside the SRAM data
-outputs over 64 fF; then ECO rounds until the ECO revision passes at
-6.94 ns (one round: -0.377 ns), its whole sign-off, the hand-off views of
-both revisions (`make handoff`, tried on run12's base) and the release.
+Open work, in order: the last 0.059 ns of setup behind the lanes' weak
+`select_j` registers, which each round's own estimate puts 0.24 to 0.4 ns
+above sign-off's; the pin over its capacitance limit by 0.35 fF, which the
+round's own check on the same extraction does not list; 0.008 ns of hold
+after the second round; the clock arrival spread (0.921 ns against 0.8 ns,
+from lane 0's `sum_high_clk` tree to the corner-turn capture registers on
+their channel leaves); the router's report of shorts that the written
+wires do not hold, on which the round spends its retries; then one `make
+signoff` from a clean checkout to SIGNOFF PASS, the ECO rounds from that base
+and the ECO revision's whole sign-off, the hand-off views of both revisions
+(`make handoff`, tried on run12's base) and the release.
 
 Known weaknesses of the checks:
 
