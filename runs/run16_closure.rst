@@ -199,4 +199,40 @@ Whole run of round 1
 --------------------
 
 ``signoff run signoff/callington_cov.toml -j 15 -D variant=repair1 --record``
-(by hand: ``make signoff`` judges the second round's variant ``repair``).
+(by hand: ``make signoff`` judges the second round's variant ``repair``). It
+was stopped at the end of the working session while the kit's full DRC deck
+and its latch-up deck were still running (both for over 70 minutes), so it
+gave no verdict and wrote no record; ``runs/signoff.csv`` is still run14's.
+Every other check finished:
+
+- pass: lock, design, size, structure, placement, bench, antenna, crossings,
+  equiv, coverage, grid, macros, parasitics, corners, clocks, constrained,
+  exceptions, sdc, mutants, routing, gatesim (24 of 24), power, rtl, IR, LVS;
+- finished DRC decks, read from their reports since the check gave no
+  result: back end, front end, wells and four of the extra decks, with no
+  item in any;
+- open: slack (setup -0.153 ns on 3 endpoints, above) and electrical
+  (``u_bank3`` ``A_DOUT[47]`` at 64.33 fF against 64 fF);
+- not applicable: rebuilt, frozen.
+
+The power check's list of instances sums to 150.42 mW. The project's own
+checks on its netlist and database, with the parasitics that it extracted:
+scan shift through all eight chains passes, the four-state simulation passes,
+and ``make check-targets`` fails on the arrival spread alone (0.921 ns against
+0.8 ns at the slow corner, from 2.113 ns at lane 0's ``sum_high_clk`` tree to
+3.033 ns at corner-turn capture registers on their channel leaves; run16's
+base 1.016 ns before the gate buffers), with all ten SRAM offsets within
+0.587 to 0.940 ns.
+
+Next
+----
+
+- In a round, the timer reads ``A_DOUT[47]`` below its limit on the same
+  extraction on which sign-off reads 64.33 fF, and a tighter SDC limit on the
+  SRAM outputs did not make the round's check list it (a trial round, stopped).
+- The ``select_j`` paths need a larger setup margin or their own sizing: a
+  trial second round with a margin of 0.4 ns found 63 endpoints to repair (against
+  21 at 0.25 ns) and was stopped in the router's retries on
+  ``stage_data[167]``.
+- The router's report of shorts that the written wires do not hold costs each
+  round two retries and a new global route.

@@ -42,8 +42,12 @@ has had a whole sign-off run (variant `repair1`): every check that has
 finished passes except setup, -0.153 ns on 3 of 19,334 endpoints behind one
 weak select register, and one SRAM data output 0.33 fF over its 64 fF limit;
 routing, antennas, LVS, clocks, port skew, IR drop, power, gate-level
-simulation and the mutants pass. Its DRC decks were still running at this
-commit (see `runs/run16_closure.rst` for the state when they end). The
+simulation and the mutants pass, and the DRC decks that finished (back end,
+front end, wells and four more of sign-off's decks) hold no item in their
+reports, as read from them, the check itself having given no result; the kit's full
+deck and its latch-up deck were still running when the run was stopped at
+the end of the working session, so the run gave no verdict and
+`runs/signoff.csv` is still run14's record. The
 second repair round (variant `repair`, which `make signoff` judges) brings
 setup to -0.059 ns on 3 endpoints with hold -0.008 ns on 1, by `signoff run
 --only`. Every open item is listed in `signoff/pending`. Runs are listed in
@@ -72,7 +76,7 @@ setup to -0.059 ns on 3 endpoints with hold -0.008 ns on 1, by `signoff run
 | slew and capacitance pins, slow | 0 | 0 and 1 (`u_bank3` `A_DOUT[47]`, 64.33 fF against 64 fF) | run17 repair1 whole run (run15 repaired: 1 and 15) |
 | instances added or moved by the repair stage | - | 0.42% after round 1, 0.53% after round 2 | run17 repair1, repair |
 | LVS | clean | clean | run17 repair1 whole run |
-| DRC (kit deck, back end, front end, wells, latch-up) | clean | clean in run14's whole run; run17's still running at this commit | run14 whole run |
+| DRC (kit deck, back end, front end, wells, latch-up) | clean | clean in run14's whole run; run17 repair1: back end, front end, wells and four more decks clean, the kit's full deck and latch-up not finished | run14 whole run; run17 repair1 whole run |
 | gate-level bench, synthesized and final netlists | every run passes | 24 of 24 | run17 repair1 whole run |
 | power on the bench workload, static IR drop | -, 3% a rail | 150.42 mW (the sum of the power check's list of instances); IR pass | run17 repair1 whole run |
 | core_clk arrival spread, slow | 0.8 ns | 0.921 ns (2.113 to 3.033 ns; run16's base 1.016 ns) | run17 repair1, `make check-targets` |
@@ -89,7 +93,8 @@ flow of commit 5956911 from the tree on, and its repair rounds are those of
 this commit's `eco/round.tcl` (`make repair`, eight threads). The run17
 repair1 whole run is `signoff run signoff/callington_cov.toml -j 15 -D
 variant=repair1 --record`, run by hand on the first round because the second
-round's database came later; the own checks ran on its netlist and database
+round's database came later, and stopped before its last two DRC decks ended
+(its figures are those of the checks that it finished); the own checks ran on its netlist and database
 with the parasitics that it extracted (`make -k own-checks`). `make signoff`
 runs the same steps on the second round's variant. The ECO rows come from
 trials on run15's repaired database before the setup margin and the gate
