@@ -199,24 +199,19 @@ Whole run of round 1
 --------------------
 
 ``signoff run signoff/callington_cov.toml -j 15 -D variant=repair1 --record``
-(by hand: ``make signoff`` judges the second round's variant ``repair``). It
-was stopped at the end of the working session while the kit's full DRC deck
-and its latch-up deck were still running (both for over 70 minutes), so it
-gave no verdict and wrote no record; ``runs/signoff.csv`` is still run14's.
-Every other check finished:
+(by hand: ``make signoff`` judges the second round's variant ``repair``), in
+1 hour 41 minutes (its DRC check 6,066 s). ``runs/signoff.csv`` is its record.
 
+- SIGNOFF OPEN: 27 checks passed; open slack (setup -0.153 ns on 3 endpoints,
+  above; hold +0.012 ns) and electrical (``u_bank3`` ``A_DOUT[47]`` at
+  64.33 fF against 64 fF), both in ``signoff/pending``; not applicable:
+  frozen, rebuilt, levels, faults, record.
 - pass: lock, design, size, structure, placement, bench, antenna, crossings,
   equiv, coverage, grid, macros, parasitics, corners, clocks, constrained,
-  exceptions, sdc, mutants, routing, gatesim (24 of 24), power, rtl, IR, LVS;
-- finished DRC decks, read from their reports since the check gave no
-  result: back end, front end, wells and four of the extra decks, with no
-  item in any;
-- open: slack (setup -0.153 ns on 3 endpoints, above) and electrical
-  (``u_bank3`` ``A_DOUT[47]`` at 64.33 fF against 64 fF);
-- not applicable: rebuilt, frozen.
+  exceptions, sdc, mutants, routing, gatesim (24 of 24), power (150.42 mW),
+  rtl, IR, LVS, DRC (density not checked), goals.
 
-The power check's list of instances sums to 150.42 mW. The project's own
-checks on its netlist and database, with the parasitics that it extracted:
+The project's own checks on its netlist and database, with the parasitics that it extracted:
 scan shift through all eight chains passes, the four-state simulation passes,
 and ``make check-targets`` fails on the arrival spread alone (0.921 ns against
 0.8 ns at the slow corner, from 2.113 ns at lane 0's ``sum_high_clk`` tree to

@@ -38,16 +38,12 @@ that drives a long wire (`runs/run16_closure.rst`).
 
 run17 is the committed flow from a clean build (run16's synthesis and
 placement, the tree and everything after it rebuilt). Its first repair round
-has had a whole sign-off run (variant `repair1`): every check that has
-finished passes except setup, -0.153 ns on 3 of 19,334 endpoints behind one
-weak select register, and one SRAM data output 0.33 fF over its 64 fF limit;
-routing, antennas, LVS, clocks, port skew, IR drop, power, gate-level
-simulation and the mutants pass, and the DRC decks that finished (back end,
-front end, wells and four more of sign-off's decks) hold no item in their
-reports, as read from them, the check itself having given no result; the kit's full
-deck and its latch-up deck were still running when the run was stopped at
-the end of the working session, so the run gave no verdict and
-`runs/signoff.csv` is still run14's record. The
+has had a whole sign-off run (variant `repair1`): SIGNOFF OPEN, 27 checks
+passed, among them DRC (every deck), LVS, routing, antennas, clocks, port
+skew, IR drop, power (150.42 mW), gate-level simulation and the mutants;
+open are setup, -0.153 ns on 3 of 19,334 endpoints behind one weak select
+register, and one SRAM data output 0.33 fF over its 64 fF limit, both in
+`signoff/pending`. `runs/signoff.csv` is its record.The
 second repair round (variant `repair`, which `make signoff` judges) brings
 setup to -0.059 ns on 3 endpoints with hold -0.008 ns on 1, by `signoff run
 --only`. Every open item is listed in `signoff/pending`. Runs are listed in
@@ -93,8 +89,7 @@ flow of commit 5956911 from the tree on, and its repair rounds are those of
 this commit's `eco/round.tcl` (`make repair`, eight threads). The run17
 repair1 whole run is `signoff run signoff/callington_cov.toml -j 15 -D
 variant=repair1 --record`, run by hand on the first round because the second
-round's database came later, and stopped before its last two DRC decks ended
-(its figures are those of the checks that it finished); the own checks ran on its netlist and database
+round's database came later; the own checks ran on its netlist and database
 with the parasitics that it extracted (`make -k own-checks`). `make signoff`
 runs the same steps on the second round's variant. The ECO rows come from
 trials on run15's repaired database before the setup margin and the gate

@@ -55,13 +55,13 @@ something have a record beside this table.
 | eco15 | one ECO round at 6.94 ns from run15's base | ECO round, GDS; `signoff --only` of the ECO configuration (slack at 6.94 ns, clocks, electrical, antenna, routing, frozen, equiv) | -0.377 at 6.94 | -4.34 | -0.021 | - | 0 | - | `run13_clock_tree.rst` |
 | run16 | frozen RTL, the flow of commit 463812d from an empty build folder, 8 threads | detailed route, GDS; sign-off's extraction stopped on one SRAM clock net named like its buffer | - | - | - | 0 | 0 | - | `run16_closure.rst` |
 | run17 | run16's placement, the flow of commit 5956911 from the tree on | detailed route, GDS; extraction of the base | -0.519 | -7.28 | -0.065 | 0 | 0 | - | `run16_closure.rst` |
-| run17 repair1 | first repair round (global-route estimate, clock gate buffers, limit buffers, far registers moved) | whole sign-off run of variant repair1, stopped with two DRC decks unfinished (no verdict, no record) | -0.153 | -0.197 | pass | - | 0 | - | `run16_closure.rst` |
+| run17 repair1 | first repair round (global-route estimate, clock gate buffers, limit buffers, far registers moved) | whole sign-off run of variant repair1 (`--record`): SIGNOFF OPEN, 27 passed incl. DRC and LVS; slack and electrical open | -0.153 | -0.197 | +0.012 | - | 0 | - | `run16_closure.rst` |
 | run17 repair | second repair round, on sign-off's extraction of the first | `signoff --only` slack, clocks, electrical, antenna, routing | -0.059 | -0.116 | -0.008 | - | 0 | - | `run16_closure.rst` |
 | eco16t | one ECO round at 6.94 ns from run15's repaired database (placement estimate) | `signoff --only` of the ECO configuration | -0.079 at 6.94 | -0.151 | +0.033 | - | 0 | - | `run16_closure.rst` |
 | eco15r2 | eco16t and a second round on sign-off's extraction of the first | `signoff --only` of the ECO configuration (eight checks, all pass) | +0.026 at 6.94 | 0 | +0.033 | - | 0 | - | `run16_closure.rst` |
 | ci | landed RTL | global placement, early sign-off, floorplan check | - | - | - | - | - | - | `run2_pipelined_placement.rst` |
 
 `signoff.csv` holds the main figures of the last whole sign-off run, written
-by `signoff` itself with `--record` (run14, base variant, run by hand as
-`signoff run signoff/callington_cov.toml -D variant=base --record`); the
-record check compares each later whole run with it.
+by `signoff` itself with `--record`: run17's first repair round, run by hand
+as `signoff run signoff/callington_cov.toml -j 15 -D variant=repair1 --record`
+(SIGNOFF OPEN); the record check compares each later whole run with it.
