@@ -200,7 +200,7 @@ Whole run of round 1
 
 ``signoff run signoff/callington_cov.toml -j 15 -D variant=repair1 --record``
 (by hand: ``make signoff`` judges the second round's variant ``repair``), in
-1 hour 41 minutes (its DRC check 6,066 s). ``runs/signoff.csv`` is its record.
+about 1 hour 40 minutes (its DRC check 6,066 s). ``runs/signoff.csv`` is its record.
 
 - SIGNOFF OPEN: 27 checks passed; open slack (setup -0.153 ns on 3 endpoints,
   above; hold +0.012 ns) and electrical (``u_bank3`` ``A_DOUT[47]`` at
