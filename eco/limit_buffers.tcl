@@ -8,7 +8,8 @@
 # such pins, and each gets one buffer:
 # - an output over its capacitance limit: a buffer beside the pin that takes
 #   every load (for a macro, outside its edge);
-# - an input over its slew limit: a buffer beside it for that pin alone.
+# - an input over its slew limit: a buffer beside it for that pin alone;
+# - an output within 2 fF of its capacitance limit (see below): as above.
 # Each buffer's name starts with eco_limit (insert_buffer appends a number),
 # and the procedure returns the number of buffers.
 
@@ -33,6 +34,28 @@ proc limit_violations {} {
         }
     }
     return $found
+}
+
+# the pin with the least capacitance slack, as pin and slack in pF
+# report_check_types -violators leaves out a pin over its limit by less than
+# about 1 fF: u_bank3's A_DOUT[47] at 64.33 fF against 64 fF in run17's first
+# repair round, which sign-off reports, was in no round's list. The verbose
+# report names the worst pin with its slack whatever its size.
+proc worst_capacitance_check {} {
+    tee -variable report -quiet {report_check_types -max_capacitance -verbose -digits 5}
+    set pin ""
+    set slack ""
+    foreach line [split $report \n] {
+        if {[regexp {^Pin (\S+) } $line all name]} {
+            set pin $name
+        } elseif {[regexp {^Slack\s+(-?[0-9.]+)} $line all value]} {
+            set slack $value
+        }
+    }
+    if {$pin eq "" || $slack eq ""} {
+        error "limit_buffers: no pin and slack in the capacitance report:\n$report"
+    }
+    return [list $pin $slack]
 }
 
 proc limit_iterm {block pin} {
@@ -118,6 +141,27 @@ proc limit_buffers {buffer_cell} {
             continue
         }
         puts "limit_buffers: $name for $kind at $pin"
+        lappend added $name
+    }
+    # outputs within 2 fF of their capacitance limit, the worst first
+    for {set count 0} {$count < 50} {incr count} {
+        lassign [worst_capacitance_check] pin slack
+        if {$slack >= 0.002} {
+            break
+        }
+        if {[dict exists $done $pin]} {
+            error "limit_buffers: $pin within 2 fF of its capacitance limit after its buffer"
+        }
+        dict set done $pin 1
+        set iterm [limit_iterm $block $pin]
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+            puts "limit_buffers: capacitance at $pin left to the resizer"
+            break
+        }
+        set name eco_limit_[llength $added]_
+        insert_buffer -buffer_cell $buffer_cell -net [limit_sta_net [$iterm getNet]] \
+            -location [limit_location $iterm] -buffer_name $name
+        puts "limit_buffers: $name for capacitance within 2 fF of the limit at $pin (slack $slack pF)"
         lappend added $name
     }
     return [llength $added]

@@ -3,6 +3,7 @@ source [file join [file dirname [info script]] count_changes.tcl]
 source [file join [file dirname [info script]] limit_buffers.tcl]
 source [file join [file dirname [info script]] clock_sinks.tcl]
 source [file join [file dirname [info script]] gate_buffers.tcl]
+source [file join [file dirname [info script]] calibrate_rc.tcl]
 source $::env(SCRIPTS_DIR)/util.tcl
 
 proc slack_line {label} {
@@ -50,12 +51,15 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_START)
 set block [ord::get_db_block]
 source $::env(PLATFORM_DIR)/setRC.tcl
+# estimates of the changed nets matched to the extraction (calibrate_rc.tcl)
+set calibration [calibrate_rc [list slow $::env(ECO_SLOW_SPEF) fast $::env(ECO_FAST_SPEF)]]
 log_cmd read_parasitics $::env(ECO_SLOW_SPEF) $::env(ECO_FAST_SPEF)
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC_FILE)
 set_propagated_clock [all_clocks]
 set report [list "round $::env(FLOW_VARIANT) at $::env(CORE_PERIOD) ns from $::env(ECO_START)"]
 lappend report [slack_line "start, read parasitics"]
+lappend report {*}$calibration
 
 # routing settings of the base
 source $::env(FASTROUTE_TCL)
@@ -428,11 +432,19 @@ write_db $::env(RESULTS_DIR)/6_1_fill.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
 
 # figures on the extracted result
+# The extraction is nominal, with the technology's cut resistances. Each
+# corner reads a copy with that corner's capacitance unit from the SPEF that
+# the round started from, so that the figures stand where sign-off's
+# extraction of this database will (run17's second round ended at +0.341 ns
+# on the nominal copy alone, sign-off -0.059 ns).
 define_process_corner -ext_model_index 0 X
 log_cmd extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(OBJECTS_DIR)/6_eco.spef
-log_cmd read_parasitics $::env(OBJECTS_DIR)/6_eco.spef $::env(OBJECTS_DIR)/6_eco.spef
-lappend report [slack_line "end, nominal extraction"]
+spef_for_corner $::env(OBJECTS_DIR)/6_eco.spef $::env(OBJECTS_DIR)/6_eco_slow.spef [spef_cap_scale $::env(ECO_SLOW_SPEF)]
+spef_for_corner $::env(OBJECTS_DIR)/6_eco.spef $::env(OBJECTS_DIR)/6_eco_fast.spef [spef_cap_scale $::env(ECO_FAST_SPEF)]
+log_cmd read_parasitics $::env(OBJECTS_DIR)/6_eco_slow.spef $::env(OBJECTS_DIR)/6_eco_fast.spef
+lappend report [slack_line "end, extraction by corner"]
+lappend report "least capacitance slack       [worst_capacitance_check]"
 lappend report "routing violations          [route_violations $::env(REPORTS_DIR)/6_eco_drc.rpt]"
 lappend report "buffers for pins over a limit  $limit_count"
 lappend report "registers moved to a near clock leaf  $clock_sink_count"
