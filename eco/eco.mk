@@ -1,13 +1,13 @@
 # routed repair and ECO rounds
 # The repair stage starts from the flow's final database with the parasitics
-# that sign-off extracts from it (round repair1), and a second round (repair)
-# starts from the first with sign-off's extraction of it. The ECO revision
-# starts from the repaired, signed-off base with the parasitics of its sign-off
-# run.
+# that sign-off extracts from it (round repair1), and each later round
+# (repair2, repair3) starts from the round before with sign-off's extraction of
+# it; the last round is copied to the variant repair. The ECO revision starts
+# from the repaired, signed-off base with the parasitics of its sign-off run.
 ECO_WORK ?= $(FLOW_WORK)
 REPAIR_START ?= $(FLOW_RESULTS)/6_final.odb
 REPAIR_PARASITICS ?= $(FLOW_ROOT)/build/signoff/callington_cov_base/parasitics
-REPAIR1_OUT ?= $(FLOW_ROOT)/build/signoff/callington_cov_repair1
+REPAIR_ROUNDS ?= 3
 ECO_BASE ?= $(ECO_RESULTS)/repair/6_final.odb
 ECO_BASE_PARASITICS ?= $(FLOW_ROOT)/build/signoff/callington_cov/parasitics
 ECO_ROUNDS ?= 2
@@ -65,22 +65,37 @@ define eco_round
 		openroad -no_splash -no_init -exit $(ECO_SCRIPTS)/count_changes.tcl
 endef
 
+# routed repair of the base at its own period, in rounds
+# A round's own figures, on its extraction by corner, now stand where
+# sign-off's do (run17: +0.264 ns setup, -0.008 ns hold and one SRAM output at
+# 66.16 fF in both), but the nets that it changes are estimated while it
+# repairs, and routing them moves slack on a few paths: run17's first round
+# ended at -0.143 ns from -0.519 ns. Each later round repairs what its
+# predecessor's routing left, on sign-off's extraction of it, with fewer
+# changes each time.
 .PHONY: repair1 repair eco
-
-# routed repair of the base at its own period, in two rounds
-# One round on run17 closed its own estimate at +0.14 ns (nominal extraction),
-# and sign-off then found -0.153 ns on 3 endpoints behind
-# g_lane[5].select_j[2], a flop of the smallest drive into a chain of nine
-# buffers. The second round reads sign-off's extraction of the first and
-# estimates the nets that it changes from placement (see round.tcl).
+eco_previous = $(shell expr $(1) - 1)
+repair_extraction = $(FLOW_ROOT)/build/signoff/callington_cov_repair$(1)
+repair_start = $(if $(filter 1,$(1)),$(REPAIR_DB),$(ECO_RESULTS)/repair$(call eco_previous,$(1))/6_final.odb)
+repair_spef = $(if $(filter 1,$(1)),$(REPAIR_SPEF),$(call repair_extraction,$(call eco_previous,$(1)))/parasitics)
+repair_estimate = $(if $(filter 1,$(1)),global_routing,placement)
 REPAIR_DB = $(abspath $(REPAIR_START))
 REPAIR_SPEF = $(abspath $(REPAIR_PARASITICS))
-repair1:
-	$(call eco_round,repair1,$(REPAIR_DB),$(REPAIR_SPEF)/slow_1p08V_125C.spef,$(REPAIR_SPEF)/fast_1p32V_m40C.spef,$(REPAIR_PERIOD),,$(REPAIR_DB),global_routing)
 
-repair: repair1
-	signoff run $(CONFIG) -j $(ECO_CORES) -D variant=repair1 --only parasitics --out $(REPAIR1_OUT)
-	$(call eco_round,repair,$(ECO_RESULTS)/repair1/6_final.odb,$(REPAIR1_OUT)/parasitics/slow_1p08V_125C.spef,$(REPAIR1_OUT)/parasitics/fast_1p32V_m40C.spef,$(REPAIR_PERIOD),,$(REPAIR_DB),placement)
+define repair_round_rule
+$(ECO_REPORTS)/repair$(1)/6_eco_changes.rpt: $(if $(filter 1,$(1)),$(REPAIR_DB),$(ECO_REPORTS)/repair$(call eco_previous,$(1))/6_eco_changes.rpt)
+	$(if $(filter 1,$(1)),,signoff run $(CONFIG) -j $(ECO_CORES) -D variant=repair$(call eco_previous,$(1)) --only parasitics \
+		--out $(call repair_extraction,$(call eco_previous,$(1))))
+	$$(call eco_round,repair$(1),$(call repair_start,$(1)),$(call repair_spef,$(1))/slow_1p08V_125C.spef,$(call repair_spef,$(1))/fast_1p32V_m40C.spef,$(REPAIR_PERIOD),,$(REPAIR_DB),$(call repair_estimate,$(1))) \
+		|| { mv $$@ $$@.failed; exit 1; }
+endef
+$(foreach round,$(shell seq 1 $(REPAIR_ROUNDS)),$(eval $(call repair_round_rule,$(round))))
+
+repair1: $(ECO_REPORTS)/repair1/6_eco_changes.rpt
+
+repair: $(ECO_REPORTS)/repair$(REPAIR_ROUNDS)/6_eco_changes.rpt
+	mkdir -p $(ECO_RESULTS)/repair
+	cp $(addprefix $(ECO_RESULTS)/repair$(REPAIR_ROUNDS)/6_final.,odb gds v sdc spef) $(ECO_RESULTS)/repair/
 
 # ECO rounds at 144 MHz
 # Round 1 reads the parasitics that sign-off extracted from the repaired base,
@@ -91,7 +106,6 @@ repair: repair1
 # variant eco, which the ECO sign-off configuration reads.
 ECO_SIGNOFF_HOME = $(FLOW_ROOT)/build/flow/results/ihp-sg13g2/callington_cov
 eco_extraction = $(FLOW_ROOT)/build/signoff/callington_cov_eco$(1)
-eco_previous = $(shell expr $(1) - 1)
 eco_start = $(if $(filter 1,$(1)),$(ECO_BASE_DB),$(ECO_RESULTS)/eco$(call eco_previous,$(1))/6_final.odb)
 eco_slow = $(if $(filter 1,$(1)),$(ECO_PARASITICS),$(call eco_extraction,$(call eco_previous,$(1)))/parasitics)/slow_1p08V_125C.spef
 eco_fast = $(if $(filter 1,$(1)),$(ECO_PARASITICS),$(call eco_extraction,$(call eco_previous,$(1)))/parasitics)/fast_1p32V_m40C.spef
