@@ -181,23 +181,41 @@ set ::env(SETUP_SLACK_MARGIN) $::env(ECO_SETUP_MARGIN)
 # that run15's first repair round had not changed). Such a net is held as it
 # is, and the step runs again from its start.
 set ::held_nets {}
+# A held net's pins can still be moved by a later repair: the ECO round from
+# run17's three-round repair stopped with ODB-0372 ("Attempt to disconnect
+# iterm _236080_/A of dont_touch net _024572_") after eight held nets. The
+# instance of such a pin is then held as well, and the step runs again.
+set ::held_insts {}
 proc resize_step {args} {
     for {set attempt 0} {$attempt < 40} {incr attempt} {
         if {![catch {tee -variable ::resize_log $args} message]} {
             return
         }
-        if {![regexp {RSZ-0074\] [^\n]* and net '([^']+)'} $::resize_log all name]} {
+        if {[regexp {RSZ-0074\] [^\n]* and net '([^']+)'} $::resize_log all name]} {
+            set net [[ord::get_db_block] findNet $name]
+            if {$net eq "NULL" || [$net isDoNotTouch]} {
+                error "eco: RSZ-0074 again on net $name"
+            }
+            $net setDoNotTouch 1
+            lappend ::held_nets $name
+            puts "eco: net $name held as it is, [lindex $args 0] again"
+        } elseif {[regexp {ODB-0372\] Attempt to disconnect iterm (\S+)/[^/\s]+ of dont_touch net} $::resize_log all name]} {
+            set inst [[ord::get_db_block] findInst $name]
+            if {$inst eq "NULL"} {
+                set name [string map {\\ {}} $name]
+                set inst [[ord::get_db_block] findInst $name]
+            }
+            if {$inst eq "NULL" || [$inst isDoNotTouch]} {
+                error "eco: ODB-0372 again on instance $name"
+            }
+            $inst setDoNotTouch 1
+            lappend ::held_insts $name
+            puts "eco: instance $name on a held net held as it is, [lindex $args 0] again"
+        } else {
             error $message
         }
-        set net [[ord::get_db_block] findNet $name]
-        if {$net eq "NULL" || [$net isDoNotTouch]} {
-            error "eco: RSZ-0074 again on net $name"
-        }
-        $net setDoNotTouch 1
-        lappend ::held_nets $name
-        puts "eco: net $name held as it is, [lindex $args 0] again"
     }
-    error "eco: [lindex $args 0] stopped 40 times on RSZ-0074"
+    error "eco: [lindex $args 0] stopped 40 times on RSZ-0074 or ODB-0372"
 }
 
 resize_step repair_design_helper
@@ -421,6 +439,9 @@ check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas.rpt
 foreach name $::held_nets {
     [$block findNet $name] setDoNotTouch 0
 }
+foreach name $::held_insts {
+    [$block findInst $name] setDoNotTouch 0
+}
 $clock_net setDoNotTouch 0
 foreach iterm [$clock_net getITerms] {
     [$iterm getInst] setDoNotTouch 0
@@ -450,6 +471,7 @@ lappend report "buffers for pins over a limit  $limit_count"
 lappend report "registers moved to a near clock leaf  $clock_sink_count"
 lappend report "buffers beside clock gates      $gate_buffer_count"
 lappend report "nets held on RSZ-0074       [llength $::held_nets] [join $::held_nets { }]"
+lappend report "instances held on ODB-0372  [llength $::held_insts] [join $::held_insts { }]"
 lappend report "antenna nets                [check_antennas]"
 
 lappend report "" "this round against its start"

@@ -162,7 +162,7 @@ Verilog, KLayout and Python 3 with NumPy.
 | `make placed-timing` | setup at the slow corner on the placed database after a scratch repair, at 7.23 and 6.94 ns |
 | `make signoff` | the flow to GDS, the parasitics that `signoff` extracts from it, the routed repair stage, `signoff run signoff/callington_cov.toml` on the repaired database in both modes and corners, the own checks on its netlist with the extracted parasitics, then the ECO rounds, `signoff run signoff/callington_cov_eco.toml` and the own checks on the ECO revision; `SIGNOFF_ARGS=--record` writes `runs/signoff.csv` |
 | `make scan-shift` | shifts a pattern through every scan chain of the final netlist (Verilator, cells from Liberty) |
-| `make repair` | the routed repair stage in two rounds: design repair to half the slew limit, setup (to a margin of 0.25 ns) and hold repair at 7.23 ns, buffers for pins over a limit, clock fixes, incremental routing, antenna repair and fill; round 1 (`make repair1`, variant `repair1`) on the parasitics that `signoff` extracted from the base, round 2 (variant `repair`) on those that it extracts from round 1 |
+| `make repair` | the routed repair stage in three rounds (`REPAIR_ROUNDS`): design repair to half the slew limit, setup (to a margin of 0.25 ns) and hold repair at 7.23 ns with the changed nets estimated per corner as the extraction scales them, buffers for pins over or within 2 fF of a limit, clock fixes, incremental routing, antenna repair and fill, and the round's own figures on its extraction by corner; round 1 (`make repair1`, variant `repair1`) on the parasitics that `signoff` extracted from the base, rounds 2 and 3 (`repair2`, `repair3`) on those that it extracts from the round before; the last is copied to the variant `repair` |
 | `make eco` | the ECO rounds at 6.94444 ns (`ECO_ROUNDS`, default 2), each from the one before on `signoff`'s extraction of it, with the instances added or moved counted against the base (at most 4%) |
 | `make handoff` | the hand-off views of both revisions under `build/handoff` (`doc/integration.rst`, Hand-off views); `make handoff-base` for the base alone |
 | `make formal` | the proofs that the surviving mutants change no port of their unit (SymbiYosys, z3), each also run once on a mutation that must fail |
