@@ -28,6 +28,12 @@ sdc = ["flow/sdc/shift.sdc"]
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
+# The power workload runs core_clk at the revision's period: the bench's
+# default is the base's 7.23379 ns, and the power check takes the workload's
+# activity only at the period that the mode func signs off.
+[power]
+workload = "test=workload +period_ns=6.94444"
+
 # the start of the ECO as it was routed
 [frozen]
 start = "build/flow/results/ihp-sg13g2/callington_cov/$start/6_final.odb"
