@@ -220,8 +220,11 @@ The layout of run10, the first pass to GDS, was reviewed with its sign-off run.
        (tree, port skew, clock slew; the two registers that the tree builder
        hung on branch buffers across the bank column now join a leaf beside
        them, and each lane clock gate that drives a long wire has a buffer
-       beside it), all ten SRAM offsets within 0.587 to 0.940 ns; open: the
-       arrival spread, 0.921 ns against 0.8 ns (``make check-targets``)
+       beside it), all ten SRAM offsets within 0.587 to 0.940 ns. run17
+       after its three-round repair (``runs/run17_calibrated_repair.rst``),
+       whole run SIGNOFF PASS: clocks pass, SRAM offsets 0.590 to 0.932 ns;
+       open after three attempts: the arrival spread, 0.891 ns against 0.8 ns
+       (``make check-targets``; run14 0.845, run17 repair1 0.921)
    * - CR4
      - Routed timing was never repaired, and the worst setup path of run10 is
        an unbuffered dump net routed across the east column.
@@ -229,16 +232,22 @@ The layout of run10, the first pass to GDS, was reviewed with its sign-off run.
      - Setup and hold are repaired on the global routes, with every net held
        to half its slew limit there. A scripted repair stage on the routed
        database with sign-off's parasitics (``make repair``) follows, and
-       ``make signoff`` judges its result. It runs in two rounds, the second
-       on sign-off's extraction of the first, and buffers pins that stay over
-       a limit on the extracted parasitics. The dump path is now between the
-       bank column and ``u_proj``, which stand back to back.
+       ``make signoff`` judges its result. It runs in three rounds, each on
+       sign-off's extraction of the one before, estimates the nets that it
+       changes per corner as the extraction scales them, buffers pins over or
+       within 2 fF of a limit, and ends on its own extraction by corner, whose
+       figures equal sign-off's. The ECO rounds use the same script. The dump
+       path is now between the bank column and ``u_proj``, which stand back
+       to back.
      - run15 and its repair stage (``runs/run13_clock_tree.rst``): setup at
        global route -0.013 ns (run12 -1.501 ns), extracted -0.562 ns before
        the repair stage. run17 (``runs/run16_closure.rst``): extracted
        -0.519 ns at the base, -0.153 ns on 3 endpoints after the first repair
        round (whole run: routing, antennas, LVS clean) and -0.059 ns on 3 after
-       the second, with hold -0.008 ns on 1; open
+       the second, with hold -0.008 ns on 1. run17 with the three calibrated
+       rounds (``runs/run17_calibrated_repair.rst``): -0.143, +0.235 and
+       +0.269 ns after rounds 1 to 3; the whole run of the third gives SIGNOFF
+       PASS (setup +0.269 ns, hold +0.036 ns, 0 slew and capacitance pins)
    * - CR5
      - The gate-level run ``test=backpressure`` fails from random start seed3
        on both netlists and passes on RTL.

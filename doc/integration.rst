@@ -113,19 +113,64 @@ the base revision, so its insertion delay (given with the views) is the same in
 the ECO revision. Each reset must be held low for at least 4 cycles of its own
 clock with both clocks running (see :doc:`interface`).
 
+Insertion delays of the repaired base (run17 with its three-round repair,
+``make check-targets`` on sign-off's extraction, from the clock port to the
+registers' clock pins):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Slow corner, mean (least to most)
+     - Fast corner, mean (least to most)
+   * - ``core_clk``
+     - 2.414 ns (2.140 to 3.031)
+     - 1.070 ns (0.944 to 1.354)
+   * - ``hclk``
+     - 0.757 ns (0.733 to 0.777)
+     - 0.328 ns (0.317 to 0.338)
+
+The SRAM clock pins stand 0.590 to 0.932 ns before their own capture
+registers at the slow corner. The ECO revision may resize clock buffers, so
+its views carry its own figures.
+
 Power
 -----
 
 The block's supply pins are the vertical TopMetal1 straps of ``VDD`` and
 ``VSS``. TopMetal2 is left empty for the chip's grid, which joins the straps
-from above. The block's share of the static drop budget is stated in the
-README with the run that measured it. The chip's own drop adds to it.
+from above; the block keeps out of TopMetal2 entirely. The grid inside the
+block is the Metal1 rails joined straight to TopMetal1 straps (2.2 um wide,
+75.6 um pitch), and over each SRAM Metal5 straps across its Metal4 supply pins,
+joined to TopMetal1.
+
+Static drop of the repaired base in sign-off's IR check (run17 with its
+three-round repair, whole run), with every one of the 108 TopMetal1 pin
+shapes of a net taken as an ideal supply: worst 2.44 mV on ``VDD`` and 2.42 mV
+on ``VSS``, 0.20% of 1.2 V each, against 3% a rail. The chip's own drop down to
+those straps adds to it.
 
 Test
 ----
 
 Eight scan chains: ``scan_in[k]`` to ``scan_out[k]``, chains 0 to 6 on
-``core_clk`` and chain 7 on ``hclk``. In shift mode ``scan_mode`` and ``scan_en``
+``core_clk`` and chain 7 on ``hclk``; chains 0 to 5 hold 1,302 registers each,
+chain 6 1,297 and chain 7 111 (``make scan-shift`` on the repaired base's
+netlist). In shift mode ``scan_mode`` and ``scan_en``
 are held at 1 and both clocks run at 25 MHz. In functional mode both must be 0.
 The SRAMs are not in a chain, and their BIST ports are tied off inside the
 block.
+
+Known misses
+------------
+
+- Base revision: none in sign-off (SIGNOFF PASS, run17 after its three-round
+  repair). The plan's own target for the ``core_clk`` arrival spread over all
+  registers is missed, 0.891 ns at the slow corner against 0.8 ns (409 ps at
+  the fast corner); sign-off's port skew, which that target protects, passes.
+  The clock-to-output arcs of the views include that spread.
+- ECO revision: not signed off at the time of writing (README, Status); its
+  views are written from the database of its second round.
+- The SRAMs are black boxes to DRC and LVS (the kit's macro), and their BIST
+  inputs are tied inactive inside the block.
+

@@ -3,8 +3,14 @@ run17 with calibrated repair rounds
 
 The base is run17 (``runs/run16_closure.rst``): the flow's database is
 unchanged. The repair stage was rebuilt on it with the round of commit
-c022586 and the three rounds of commit 1d3bb42, eight threads (round 1 at
-seven), scripts read from a snapshot copy of ``eco/`` equal to the commit.
+c022586 and the three rounds of commit 1d3bb42, eight threads (rounds 1 and 2
+at seven), with the round's scripts read from a snapshot copy of ``eco/``
+equal to that commit. Rounds 1 and 2 ran under the two-round rule of c022586
+(round 2 then named ``repair``, its extraction ``repair1_cal``) and were
+renamed to ``repair2`` and ``callington_cov_repair1`` before ``make repair``
+of 1d3bb42 ran the third round; the files are the same. Commit 13f4605 later
+added a branch to the round for an error (ODB-0372) that none of the three
+repair rounds met.
 
 Why the rounds missed
 ---------------------
@@ -79,11 +85,11 @@ Result
      - 71 (7) / 29 / 8; 0.56% of the base over both
      - 0
    * - repair3
-     - ROUND3_START
-     - ROUND3_END
-     - ROUND3_CAP
-     - ROUND3_CHANGES
-     - ROUND3_ROUTE
+     - setup +0.229 ns; hold +0.033, +0.036
+     - setup +0.269 ns; hold +0.092, +0.036
+     - +4.42 fF, ``u_bank1`` ``A_DOUT[12]``
+     - 13 (0) / 4 / 1; 0.58% of the base over all three
+     - 0
 
 Trials from run17's old first round (its variant ``repair1`` before this
 change), same scripts:
@@ -107,3 +113,39 @@ What a round cannot know while it repairs is how routing its own changes moves
 a few paths: the hold path of c2 lost 0.058 ns between the round's estimate
 and its routing. The next round repairs that on exact parasitics with few
 changes (c3: 22 cells, 4 resized).
+
+ECO rounds at 6.94444 ns
+------------------------
+
+``make eco`` (two rounds, seven threads) from the repaired base, with the
+round of commit 13f4605. The first attempt of round 1 stopped after eight
+nets had been held on RSZ-0074: a later move of the setup repair tried to
+disconnect a pin of a held net (ODB-0372). The round now holds that pin's
+instance as well and runs the step again; round 1 then held 12 nets and 4
+instances, round 2 13 nets and 2 instances.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Start (sign-off's extraction), 6.94 ns
+     - End, the round's extraction by corner
+     - Added (diodes) / resized / moved in the round
+     - Added or moved, share of the base's 91,956 instances
+   * - eco1
+     - setup -0.020 ns, TNS -0.042; hold +0.092 slow, +0.036 fast
+     - setup +0.114 ns; hold +0.091, +0.036
+     - 4 (1) / 44 / 14
+     - 0.02%
+   * - eco2
+     - setup +0.114 ns; hold +0.091, +0.036
+     - setup +0.043 ns; hold +0.091, +0.036
+     - 4 (0) / 4 / 1
+     - 0.03% over both rounds (8 added, 48 resized, 15 moved)
+
+The repaired base already stood within 0.020 ns of 6.94 ns, since its rounds
+repair setup to a margin of 0.25 ns over their estimate. The second round
+repaired the endpoints still under that margin on its estimate, and the
+routing of its changes took 0.071 ns back; the result still passes. Both
+rounds keep the macros and the clock root, and the least capacitance slack
+is 4.42 fF at both ends.

@@ -1,16 +1,16 @@
 name,figure,value
 callington_cov,bench_refresh_cycles,150071
 callington_cov,bench_snapshot_cycles,18
-callington_cov,cell_area_um2,1.40163e+06
+callington_cov,cell_area_um2,1.40361e+06
 callington_cov,core_area_um2,3.68722e+06
 callington_cov,die_area_um2,3.77657e+06
 callington_cov,excepted_endpoints,2108
 callington_cov,exceptions,16
-callington_cov,hold_slack_ns,0.012272
+callington_cov,hold_slack_ns,0.035681
 callington_cov,max_delays_ns,27.2338
 callington_cov,period_ns,7.23379
-callington_cov,power_mw,150.42
-callington_cov,setup_slack_ns,-0.153435
+callington_cov,power_mw,150.479
+callington_cov,setup_slack_ns,0.26897
 callington_cov,synth_cells,142486
 callington_cov,timed_endpoints,40790
-callington_cov,wire_length_um,5.12455e+06
+callington_cov,wire_length_um,5.12787e+06

@@ -18,36 +18,44 @@ projection), `units.rst`, `integration.rst` and `design_review.rst`.
 
 ## Status
 
-Nothing is signed off yet. The RTL is frozen with the outline given in
-`doc/plan.rst` (Floorplan): core 2,709.60 x 1,360.80 um, die 2,729.76 x
-1,383.48 um, 52.0% starting utilization. The floorplan (`runs/run11_floorplan.rst`)
-keeps both SRAM columns 150 um off the core edges so that every channel opens
-at both ends, holds the channels to 40% placement density, and puts `u_proj`
-on the bank column and `u_eig` on the north edge. It routes without overflow
-or violation.
+Base revision (138.24 MHz, 7.23379 ns): signed off. `signoff run signoff/callington_cov.toml` gives SIGNOFF PASS on run17's repaired database (variant `repair`, after three repair rounds): 29 checks pass in both modes (func, shift) at the slow, typical and fast corners, among them setup (+0.269 ns at the slow corner), hold (+0.036 ns), clocks, electrical, routing, antennas, LVS, every DRC deck, IR drop, power (150.48 mW), gate-level simulation and the mutants. Of the project's own checks, scan shift and the four-state simulation pass, and `make check-targets` misses one target of the plan, the clock arrival spread (0.891 ns against 0.8 ns; see Open work).
+
+ECO revision (144 MHz, 6.94444 ns): not signed off yet. Two ECO rounds (`make eco`) from the signed-off base reach +0.043 ns of setup and +0.036 ns of hold at 6.94444 ns on their own extraction by corner, within 0.03% of the base's instances. A first whole run of `signoff/callington_cov_eco.toml` on them passed every check it finished (slack, clocks, electrical, frozen, equivalence, LVS, routing, antennas, gate-level simulation, mutants and the rest) except power and IR, which failed because the configuration ran the power workload at the base's period; it was stopped in DRC. The configuration now runs the workload at 6.94444 ns, and the whole run on it had not finished at this commit. Of the own checks, scan shift and four-state pass and check_targets misses the same clock arrival spread as the base (0.891 ns).
+
+The RTL is frozen with the outline given in `doc/plan.rst` (Floorplan): core
+2,709.60 x 1,360.80 um, die 2,729.76 x 1,383.48 um, 52.0% starting
+utilization. The floorplan (`runs/run11_floorplan.rst`) keeps both SRAM
+columns 150 um off the core edges so that every channel opens at both ends,
+holds the channels to 40% placement density, and puts `u_proj` on the bank
+column and `u_eig` on the north edge. It routes without overflow or
+violation.
 
 The clock tree has a structure of its own (`doc/plan.rst`, Clock tree;
 `runs/run13_clock_tree.rst`): clock gates at their registers and beside their
 own tree's root, leaves for the registers inside the channels, SRAM taps
 aimed at their own capture registers, and timing repaired on the global routes
 with every net held to half its slew limit. The routed repair stage
-(`make repair`, `eco/round.tcl`) then works in two rounds on sign-off's
-extraction: it buffers pins still over a limit, moves registers clocked from
-far away onto a leaf beside them, and puts a buffer beside each clock gate
-that drives a long wire (`runs/run16_closure.rst`).
+(`make repair`, `eco/round.tcl`) then works in three rounds, each on
+sign-off's extraction of the one before: it estimates the nets that it changes
+per corner as sign-off's extraction scales them, buffers pins over or within
+2 fF of a limit, moves registers clocked from far away onto a leaf beside
+them, puts a buffer beside each clock gate that drives a long wire, and ends
+on its own extraction by corner, whose figures equal sign-off's
+(`runs/run17_calibrated_repair.rst`). The ECO revision is two rounds of the
+same script at 6.94444 ns from the repaired base (`make eco`).
 
-run17 is the committed flow from a clean build (run16's synthesis and
-placement, the tree and everything after it rebuilt). Its first repair round
-has had a whole sign-off run (variant `repair1`): SIGNOFF OPEN, 27 checks
-passed, among them DRC (every deck), LVS, routing, antennas, clocks, port
-skew, IR drop, power (150.42 mW), gate-level simulation and the mutants;
-open are setup, -0.153 ns on 3 of 19,334 endpoints behind one weak select
-register, and one SRAM data output 0.33 fF over its 64 fF limit, both in
-`signoff/pending`. `runs/signoff.csv` is its record.The
-second repair round (variant `repair`, which `make signoff` judges) brings
-setup to -0.059 ns on 3 endpoints with hold -0.008 ns on 1, by `signoff run
---only`. Every open item is listed in `signoff/pending`. Runs are listed in
-`runs/README.md`.
+The figures below come from run17 (the committed flow from a clean build:
+run16's synthesis and placement with the tree and everything after it
+rebuilt, commit 5956911) with the repair stage of commits c022586 and 1d3bb42
+and the ECO rounds of commit 13f4605, each round at seven or eight threads,
+and from the whole sign-off run `signoff run signoff/callington_cov.toml -j 8
+--record` on the base and the first whole run of the ECO configuration on the
+ECO revision, with the own checks (`make -k own-checks`) on each revision's
+netlist, database and extracted parasitics. These are the steps of `make
+signoff`, run stage by stage on the build folder rather than as one command
+from a clean checkout. `runs/signoff.csv` is the record of the base's whole
+run. Every open item
+is listed in `signoff/pending`. Runs are listed in `runs/README.md`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -64,53 +72,64 @@ setup to -0.059 ns on 3 endpoints with hold -0.008 ns on 1, by `signoff run
 | starting utilization and aspect | 52%, about 2:1 | 52.0%, 1.99 (core 2,709.60 x 1,360.80 um) | CI |
 | routing overflow and wirelength at global route | 0 | 0, 6.53 m | run17 (run15: 0, 6.52 m) |
 | setup and hold after the repair at global route (the resizer's estimate) | 0 | +0.002 ns, +0.050 ns | run17 |
-| detailed-route violations and routing check | 0 | 0, pass | run17 repair1 whole run; run17 repair, `signoff --only routing` |
-| antennas | 0 | pass | run17 repair1 whole run; run17 repair |
-| setup, routed, slow corner, 7.23 ns | 0 | -0.153 ns, 3 endpoints, TNS -0.197 ns (second round: -0.059 ns, 3 endpoints) | run17 repair1 whole run; run17 repair, `signoff --only slack` |
-| hold, routed, worst corner | 0 | pass (second round: -0.008 ns fast, 1 endpoint) | run17 repair1 whole run; run17 repair |
-| clocks: tree, port skew, clock slew at typical (150 ps) | pass | pass | run17 repair1 whole run (run15: 250 ps on 2 pins) |
-| slew and capacitance pins, slow | 0 | 0 and 1 (`u_bank3` `A_DOUT[47]`, 64.33 fF against 64 fF) | run17 repair1 whole run (run15 repaired: 1 and 15) |
-| instances added or moved by the repair stage | - | 0.42% after round 1, 0.53% after round 2 | run17 repair1, repair |
-| LVS | clean | clean | run17 repair1 whole run |
-| DRC (kit deck, back end, front end, wells, latch-up) | clean | clean in run14's whole run; run17 repair1: back end, front end, wells and four more decks clean, the kit's full deck and latch-up not finished | run14 whole run; run17 repair1 whole run |
-| gate-level bench, synthesized and final netlists | every run passes | 24 of 24 | run17 repair1 whole run |
-| power on the bench workload, static IR drop | -, 3% a rail | 150.42 mW (the sum of the power check's list of instances); IR pass | run17 repair1 whole run |
-| core_clk arrival spread, slow | 0.8 ns | 0.921 ns (2.113 to 3.033 ns; run16's base 1.016 ns) | run17 repair1, `make check-targets` |
-| SRAM clock early against its capture register, slow | 0.5 to 1.0 ns | 0.587 to 0.940 ns, all ten within | run17 repair1, `make check-targets` |
-| scan shift through every chain, final netlist | every chain | pass, 8 chains | run17 repair1, `make scan-shift` |
-| four-state simulation | no control output unknown | pass | run17 repair1 own checks |
-| ECO revision at 144 MHz: setup at 6.94 ns, hold, instances added or moved (at most 4%) | 0, 0, 4% | +0.026 ns, +0.033 ns, within 0.4%; all eight checks run pass; DRC, LVS and the whole ECO sign-off not run | eco15r2: two ECO rounds from run15's repaired base, `signoff --only` |
+| detailed-route violations and routing check | 0 | 0, pass | run17 repair3 whole run |
+| antennas | 0 | pass | run17 repair3 whole run |
+| setup, routed, slow corner, 7.23 ns | 0 | +0.269 ns (TNS 0; run17 repair1: -0.153 ns) | run17 repair3 whole run |
+| hold, routed, worst corner | 0 | +0.036 ns (fast corner) | run17 repair3 whole run |
+| clocks: tree, port skew, clock slew at typical (150 ps) | pass | pass | run17 repair3 whole run (run15: 250 ps on 2 pins) |
+| slew and capacitance pins, slow | 0 | 0 and 0 (least capacitance slack 4.42 fF, `u_bank1` `A_DOUT[12]`) | run17 repair3 whole run (run17 repair1: 0 and 1) |
+| instances added or moved by the repair stage | - | 0.48% after round 1, 0.56% after round 2, 0.58% after round 3 | run17 repair1 to repair3 |
+| LVS | clean | clean | run17 repair3 whole run |
+| DRC (kit deck, back end, front end, wells, latch-up) | clean | clean, every deck (6,040 s) | run17 repair3 whole run |
+| gate-level bench, synthesized and final netlists | every run passes | 24 of 24 | run17 repair3 whole run |
+| power on the bench workload, static IR drop | -, 3% a rail | 150.48 mW; IR worst 2.44 mV on VDD and 2.42 mV on VSS (0.20%) | run17 repair3 whole run |
+| core_clk arrival spread, slow | 0.8 ns | 0.891 ns (2.140 to 3.031 ns; run14 0.845, run16's base 1.016, run17 repair1 0.921): missed, see Open work | run17 repair3, `make check-targets` |
+| SRAM clock early against its capture register, slow | 0.5 to 1.0 ns | 0.590 to 0.932 ns, all ten within | run17 repair3, `make check-targets` |
+| scan shift through every chain, final netlist | every chain | pass, 8 chains | run17 repair3, `make scan-shift` |
+| four-state simulation | no control output unknown | pass | run17 repair3 own checks |
+| ECO revision at 144 MHz: whole sign-off at 6.94444 ns | SIGNOFF PASS | not yet: the first whole run passed every check it finished but power and IR (workload at the base period, since corrected); DRC not finished | eco2 (run17 repair3 and two ECO rounds) whole run |
+| ECO revision: setup at 6.94 ns, hold, instances added or moved | 0, 0, at most 4% | +0.043 ns, +0.036 ns, 0.03% of the base (both rounds) | eco2's own extraction by corner (slack passed in the first ECO whole run) |
+| ECO revision: scan shift, four-state, check_targets | pass | scan shift pass, four-state pass, check_targets: the clock arrival spread 0.891 ns against 0.8 ns (the rest pass) | eco2 own checks |
 
 "bench-ci" is `make bench-ci` (`signoff run --only
 lock,design,bench,mutants,coverage`) on the frozen RTL. run14 and earlier runs
 are described in `runs/README.md`. run16 is `make final` from an empty build
 folder at commit 463812d; run17 is run16's synthesis and placement with the
-flow of commit 5956911 from the tree on, and its repair rounds are those of
-this commit's `eco/round.tcl` (`make repair`, eight threads). The run17
-repair1 whole run is `signoff run signoff/callington_cov.toml -j 15 -D
-variant=repair1 --record`, run by hand on the first round because the second
-round's database came later; the own checks ran on its netlist and database
-with the parasitics that it extracted (`make -k own-checks`). `make signoff`
-runs the same steps on the second round's variant. The ECO rows come from
-trials on run15's repaired database before the setup margin and the gate
-buffers were added to the round (`runs/run16_closure.rst`).
+flow of commit 5956911 from the tree on. "run17 repair3 whole run" is `signoff
+run signoff/callington_cov.toml -j 8 --record` on the variant `repair` (the
+third repair round), and "eco2 whole run" `signoff run
+signoff/callington_cov_eco.toml -j 7 --record` on the variant `eco` (the
+second ECO round); the own checks ran on each with the parasitics that it
+extracted (`make -k own-checks`, with the ECO revision's database, netlist and
+period for the second).
 
 The planned size is corrected to about 68,000 cells (`doc/plan.rst`, Size).
 LANES = 8 is the lowest lane count that keeps the 18-cycle frame (six lanes
 give 24 cycles). The eight lanes take 30% of the area at synthesis, the
 projection sequencer 19% and the shared multiply-accumulate 13%.
 
-Open work, in order: the last 0.059 ns of setup behind the lanes' weak
-`select_j` registers, which each round's own estimate puts 0.24 to 0.4 ns
-above sign-off's; the pin over its capacitance limit by 0.35 fF, which the
-round's own check on the same extraction does not list; 0.008 ns of hold
-after the second round; the clock arrival spread (0.921 ns against 0.8 ns,
-from lane 0's `sum_high_clk` tree to the corner-turn capture registers on
-their channel leaves); the router's report of shorts that the written
-wires do not hold, on which the round spends its retries; then one `make
-signoff` from a clean checkout to SIGNOFF PASS, the ECO rounds from that base
-and the ECO revision's whole sign-off, the hand-off views of both revisions
-(`make handoff`, tried on run12's base) and the release.
+Open work:
+
+- The `core_clk` arrival spread over all registers, 0.891 ns at the slow
+  corner against the plan's 0.8 ns (`signoff/pending`, row `check_targets`).
+  It runs from 2.140 to 3.031 ns; on run17's first repair round the ends were
+  lane 0's `sum_high_clk` tree and the corner-turn capture registers on their
+  channel leaves, and the worst clock-path slew is still 390 ps at the input
+  of one channel leaf buffer (`clkbuf_channel_clknet_7_9__leaf_core_clk_regs_1_west_end`).
+  Three attempts missed it: the channel leaves and gate placement of run14
+  (0.845 ns), the registers moved onto near leaves and the gate buffers of
+  run17's repair (0.921 ns), and the three-round repair (0.891 ns). The plan
+  derives the target from sign-off's port skew, which passes in both whole
+  runs; a buffer that splits the branch net into that leaf is the next step,
+  and it moves the clock arrival of every register behind it.
+- The router reported 43 violations at the end of run17's first repair round
+  (the same `stage_data[167]` shorts over `u_ct3` against the macro's supply
+  stripes); the second and third rounds reported none, and sign-off's
+  routing, DRC and LVS pass on the third.
+- The release: one `make signoff` from a clean checkout of the release
+  commit, which rebuilds both revisions to GDS (about eight hours here,
+  longer than one working session), and `signoff run --release` on both
+  configurations. Not run.
 
 Known weaknesses of the checks:
 

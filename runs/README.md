@@ -57,11 +57,17 @@ something have a record beside this table.
 | run17 | run16's placement, the flow of commit 5956911 from the tree on | detailed route, GDS; extraction of the base | -0.519 | -7.28 | -0.065 | 0 | 0 | - | `run16_closure.rst` |
 | run17 repair1 | first repair round (global-route estimate, clock gate buffers, limit buffers, far registers moved) | whole sign-off run of variant repair1 (`--record`): SIGNOFF OPEN, 27 passed incl. DRC and LVS; slack and electrical open | -0.153 | -0.197 | +0.012 | - | 0 | - | `run16_closure.rst` |
 | run17 repair | second repair round, on sign-off's extraction of the first | `signoff --only` slack, clocks, electrical, antenna, routing | -0.059 | -0.116 | -0.008 | - | 0 | - | `run16_closure.rst` |
+| run17 repair1 (calibrated) | first round of the three-round repair: per-corner estimates, buffers within 2 fF of a capacitance limit, end figures on the round's extraction by corner, 7 threads | repair round, GDS; the round's own extraction by corner | -0.143 | -0.169 | +0.010 | - | 43 router | - | `run17_calibrated_repair.rst` |
+| run17 repair2 | second round, on sign-off's extraction of the first, 7 threads | as above | +0.235 | 0 | +0.033 | - | 0 | - | `run17_calibrated_repair.rst` |
+| run17 repair3 | third round, on sign-off's extraction of the second, 8 threads | repair round, GDS; whole sign-off run of variant repair (`--record`): SIGNOFF PASS, 29 passed | +0.269 | 0 | +0.036 | - | 0 | 1,403,610 | `run17_calibrated_repair.rst` |
+| c2, c3 | trials: the calibrated round on run17's old first round (c2), and a third round on c2 (c3), 8 threads | c2: `signoff --only parasitics,slack,electrical`; c3: the round's own extraction | +0.264, +0.261 | 0, 0 | -0.008, +0.029 | - | 11, 0 | - | `run17_calibrated_repair.rst` |
+| eco1 | first ECO round at 6.94444 ns from run17 repair3, 7 threads | ECO round, GDS; the round's own extraction by corner | +0.114 at 6.94 | 0 | +0.036 | - | 0 | - | `run17_calibrated_repair.rst` |
+| eco2 | second ECO round, on sign-off's extraction of eco1, 7 threads | ECO round, GDS; whole sign-off run of the ECO configuration (`--record`): first run stopped in DRC, power and IR failed on the workload's period (configuration corrected), every other finished check passed | +0.043 (own extraction) at 6.94 | 0 | +0.036 | - | 0 | - | `run17_calibrated_repair.rst` |
 | eco16t | one ECO round at 6.94 ns from run15's repaired database (placement estimate) | `signoff --only` of the ECO configuration | -0.079 at 6.94 | -0.151 | +0.033 | - | 0 | - | `run16_closure.rst` |
 | eco15r2 | eco16t and a second round on sign-off's extraction of the first | `signoff --only` of the ECO configuration (eight checks, all pass) | +0.026 at 6.94 | 0 | +0.033 | - | 0 | - | `run16_closure.rst` |
 | ci | landed RTL | global placement, early sign-off, floorplan check | - | - | - | - | - | - | `run2_pipelined_placement.rst` |
 
 `signoff.csv` holds the main figures of the last whole sign-off run, written
-by `signoff` itself with `--record`: run17's first repair round, run by hand
-as `signoff run signoff/callington_cov.toml -j 15 -D variant=repair1 --record`
-(SIGNOFF OPEN); the record check compares each later whole run with it.
+by `signoff` itself with `--record`: run17 repair3, run by hand as `signoff run
+signoff/callington_cov.toml -j 8 --record` (SIGNOFF PASS). The record check
+compares each later whole run with it.
