@@ -169,8 +169,9 @@ Known misses
   registers is missed, 0.891 ns at the slow corner against 0.8 ns (409 ps at
   the fast corner); sign-off's port skew, which that target protects, passes.
   The clock-to-output arcs of the views include that spread.
-- ECO revision: not signed off at the time of writing (README, Status); its
-  views are written from the database of its second round.
+- ECO revision: none in sign-off (SIGNOFF PASS at 6.94444 ns, second ECO
+  round); the same clock arrival spread, 0.891 ns. Its views are written from
+  the database of its second round.
 - The SRAMs are black boxes to DRC and LVS (the kit's macro), and their BIST
   inputs are tied inactive inside the block.
 

@@ -149,3 +149,20 @@ repaired the endpoints still under that margin on its estimate, and the
 routing of its changes took 0.071 ns back; the result still passes. Both
 rounds keep the macros and the clock root, and the least capacitance slack
 is 4.42 fF at both ends.
+
+Whole runs
+----------
+
+- Base: ``signoff run signoff/callington_cov.toml -j 8 --record`` on the
+  variant ``repair``: SIGNOFF PASS, 29 passed; setup +0.26897 ns, hold
+  +0.035681 ns, power 150.48 mW, DRC 6,040 s.
+- ECO revision: ``signoff run signoff/callington_cov_eco.toml -j 14 --record``
+  on the variant ``eco``: SIGNOFF PASS, 30 passed; setup +0.043398 ns at
+  6.94444 ns, hold +0.035556 ns, power 156.74 mW, DRC 5,875 s. A first whole
+  run (seven jobs) failed power and IR: the configuration let the power
+  workload run at the bench's default base period, which the power check
+  refuses for a mode signed off at 6.94444 ns. The configuration now passes
+  ``+period_ns=6.94444`` to the workload; that run was stopped in DRC.
+
+The round's end figures and sign-off's agree: base +0.269 ns and
++0.26897 ns, ECO +0.043 ns and +0.043398 ns.

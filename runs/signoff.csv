@@ -14,3 +14,18 @@ callington_cov,setup_slack_ns,0.26897
 callington_cov,synth_cells,142486
 callington_cov,timed_endpoints,40790
 callington_cov,wire_length_um,5.12787e+06
+callington_cov_eco,bench_refresh_cycles,150071
+callington_cov_eco,bench_snapshot_cycles,18
+callington_cov_eco,cell_area_um2,1.40382e+06
+callington_cov_eco,core_area_um2,3.68722e+06
+callington_cov_eco,die_area_um2,3.77657e+06
+callington_cov_eco,excepted_endpoints,2108
+callington_cov_eco,exceptions,16
+callington_cov_eco,hold_slack_ns,0.035556
+callington_cov_eco,max_delays_ns,26.9444
+callington_cov_eco,period_ns,6.94444
+callington_cov_eco,power_mw,156.744
+callington_cov_eco,setup_slack_ns,0.043398
+callington_cov_eco,synth_cells,142486
+callington_cov_eco,timed_endpoints,40790
+callington_cov_eco,wire_length_um,5.12814e+06

@@ -20,7 +20,7 @@ projection), `units.rst`, `integration.rst` and `design_review.rst`.
 
 Base revision (138.24 MHz, 7.23379 ns): signed off. `signoff run signoff/callington_cov.toml` gives SIGNOFF PASS on run17's repaired database (variant `repair`, after three repair rounds): 29 checks pass in both modes (func, shift) at the slow, typical and fast corners, among them setup (+0.269 ns at the slow corner), hold (+0.036 ns), clocks, electrical, routing, antennas, LVS, every DRC deck, IR drop, power (150.48 mW), gate-level simulation and the mutants. Of the project's own checks, scan shift and the four-state simulation pass, and `make check-targets` misses one target of the plan, the clock arrival spread (0.891 ns against 0.8 ns; see Open work).
 
-ECO revision (144 MHz, 6.94444 ns): not signed off yet. Two ECO rounds (`make eco`) from the signed-off base reach +0.043 ns of setup and +0.036 ns of hold at 6.94444 ns on their own extraction by corner, within 0.03% of the base's instances. A first whole run of `signoff/callington_cov_eco.toml` on them passed every check it finished (slack, clocks, electrical, frozen, equivalence, LVS, routing, antennas, gate-level simulation, mutants and the rest) except power and IR, which failed because the configuration ran the power workload at the base's period; it was stopped in DRC. The configuration now runs the workload at 6.94444 ns, and the whole run on it had not finished at this commit. Of the own checks, scan shift and four-state pass and check_targets misses the same clock arrival spread as the base (0.891 ns).
+ECO revision (144 MHz, 6.94444 ns): signed off. Two ECO rounds (`make eco`) from the signed-off base, within 0.03% of the base's instances with the macros and clock root unchanged; `signoff run signoff/callington_cov_eco.toml` gives SIGNOFF PASS on the second round: 30 checks pass, among them setup (+0.043 ns at the slow corner), hold (+0.036 ns), frozen, equivalence, LVS, every DRC deck, IR drop and power (156.74 mW with the workload at 6.94444 ns). A first whole run had failed power and IR because its configuration ran the workload at the base period. Of the own checks, scan shift and four-state pass, and check_targets misses the same clock arrival spread as the base (0.891 ns).
 
 The RTL is frozen with the outline given in `doc/plan.rst` (Floorplan): core
 2,709.60 x 1,360.80 um, die 2,729.76 x 1,383.48 um, 52.0% starting
@@ -49,12 +49,12 @@ run16's synthesis and placement with the tree and everything after it
 rebuilt, commit 5956911) with the repair stage of commits c022586 and 1d3bb42
 and the ECO rounds of commit 13f4605, each round at seven or eight threads,
 and from the whole sign-off run `signoff run signoff/callington_cov.toml -j 8
---record` on the base and the first whole run of the ECO configuration on the
-ECO revision, with the own checks (`make -k own-checks`) on each revision's
-netlist, database and extracted parasitics. These are the steps of `make
-signoff`, run stage by stage on the build folder rather than as one command
-from a clean checkout. `runs/signoff.csv` is the record of the base's whole
-run. Every open item
+--record` on the base and `signoff run signoff/callington_cov_eco.toml -j 14
+--record` on the ECO revision (configuration of commit c31f151), with the own
+checks (`make -k own-checks`) on each revision's netlist, database and
+extracted parasitics. These are the steps of `make signoff`, run stage by
+stage on the build folder rather than as one command from a clean checkout.
+`runs/signoff.csv` is the record of both whole runs. Every open item
 is listed in `signoff/pending`. Runs are listed in `runs/README.md`.
 
 | Target | Limit | Measured | Run |
@@ -87,8 +87,8 @@ is listed in `signoff/pending`. Runs are listed in `runs/README.md`.
 | SRAM clock early against its capture register, slow | 0.5 to 1.0 ns | 0.590 to 0.932 ns, all ten within | run17 repair3, `make check-targets` |
 | scan shift through every chain, final netlist | every chain | pass, 8 chains | run17 repair3, `make scan-shift` |
 | four-state simulation | no control output unknown | pass | run17 repair3 own checks |
-| ECO revision at 144 MHz: whole sign-off at 6.94444 ns | SIGNOFF PASS | not yet: the first whole run passed every check it finished but power and IR (workload at the base period, since corrected); DRC not finished | eco2 (run17 repair3 and two ECO rounds) whole run |
-| ECO revision: setup at 6.94 ns, hold, instances added or moved | 0, 0, at most 4% | +0.043 ns, +0.036 ns, 0.03% of the base (both rounds) | eco2's own extraction by corner (slack passed in the first ECO whole run) |
+| ECO revision at 144 MHz: whole sign-off at 6.94444 ns | SIGNOFF PASS | SIGNOFF PASS, 30 checks (a first run failed power and IR on the workload's period, since corrected) | eco2 (run17 repair3 and two ECO rounds) whole run |
+| ECO revision: setup at 6.94 ns, hold, instances added or moved | 0, 0, at most 4% | +0.043 ns, +0.036 ns, 0.03% of the base (both rounds) | eco2 whole run; `eco/count_changes.tcl` |
 | ECO revision: scan shift, four-state, check_targets | pass | scan shift pass, four-state pass, check_targets: the clock arrival spread 0.891 ns against 0.8 ns (the rest pass) | eco2 own checks |
 
 "bench-ci" is `make bench-ci` (`signoff run --only

@@ -68,6 +68,8 @@ something have a record beside this table.
 | ci | landed RTL | global placement, early sign-off, floorplan check | - | - | - | - | - | - | `run2_pipelined_placement.rst` |
 
 `signoff.csv` holds the main figures of the last whole sign-off run, written
-by `signoff` itself with `--record`: run17 repair3, run by hand as `signoff run
-signoff/callington_cov.toml -j 8 --record` (SIGNOFF PASS). The record check
-compares each later whole run with it.
+by `signoff` itself with `--record`: for `callington_cov`, run17 repair3, run
+by hand as `signoff run signoff/callington_cov.toml -j 8 --record`; for
+`callington_cov_eco`, eco2, as `signoff run signoff/callington_cov_eco.toml -j
+14 --record`; both SIGNOFF PASS. The record check compares each later whole
+run with them.
