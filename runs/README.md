@@ -62,7 +62,7 @@ something have a record beside this table.
 | run17 repair3 | third round, on sign-off's extraction of the second, 8 threads | repair round, GDS; whole sign-off run of variant repair (`--record`): SIGNOFF PASS, 29 passed | +0.269 | 0 | +0.036 | - | 0 | 1,403,610 | `run17_calibrated_repair.rst` |
 | c2, c3 | trials: the calibrated round on run17's old first round (c2), and a third round on c2 (c3), 8 threads | c2: `signoff --only parasitics,slack,electrical`; c3: the round's own extraction | +0.264, +0.261 | 0, 0 | -0.008, +0.029 | - | 11, 0 | - | `run17_calibrated_repair.rst` |
 | eco1 | first ECO round at 6.94444 ns from run17 repair3, 7 threads | ECO round, GDS; the round's own extraction by corner | +0.114 at 6.94 | 0 | +0.036 | - | 0 | - | `run17_calibrated_repair.rst` |
-| eco2 | second ECO round, on sign-off's extraction of eco1, 7 threads | ECO round, GDS; whole sign-off run of the ECO configuration (`--record`): first run stopped in DRC, power and IR failed on the workload's period (configuration corrected), every other finished check passed | +0.043 (own extraction) at 6.94 | 0 | +0.036 | - | 0 | - | `run17_calibrated_repair.rst` |
+| eco2 | second ECO round, on sign-off's extraction of eco1, 7 threads | ECO round, GDS; whole sign-off run of the ECO configuration (`--record`, 14 jobs): SIGNOFF PASS, 30 passed (a first run failed power and IR on the workload's period) | +0.043 at 6.94 | 0 | +0.036 | - | 0 | 1,403,820 | `run17_calibrated_repair.rst` |
 | eco16t | one ECO round at 6.94 ns from run15's repaired database (placement estimate) | `signoff --only` of the ECO configuration | -0.079 at 6.94 | -0.151 | +0.033 | - | 0 | - | `run16_closure.rst` |
 | eco15r2 | eco16t and a second round on sign-off's extraction of the first | `signoff --only` of the ECO configuration (eight checks, all pass) | +0.026 at 6.94 | 0 | +0.033 | - | 0 | - | `run16_closure.rst` |
 | ci | landed RTL | global placement, early sign-off, floorplan check | - | - | - | - | - | - | `run2_pipelined_placement.rst` |
