@@ -31,8 +31,9 @@ coverage:
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --only coverage --out build/signoff/coverage
 
 # no control output unknown after reset, in icarus
+FOUR_STATE_DIR ?= build/four_state
 four-state:
-	bash tests/four_state/run.sh
+	BUILD_DIR=$(FOUR_STATE_DIR) bash tests/four_state/run.sh
 
 early: $(FLOW_RESULTS)/3_3_place_gp.odb
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --early $(FLOW_RESULTS)/3_3_place_gp.odb --out build/signoff/early
@@ -79,20 +80,21 @@ check-targets:
 
 # whole sign-off
 # The flow is run to GDS, sign-off extracts the base's parasitics, and the
-# routed repair stage works on them. Sign-off then judges the repaired base in
-# both modes, and the own checks run on its netlist and database with the
-# parasitics that sign-off extracted. The ECO rounds at 144 MHz start from
-# that database, and the ECO revision is judged by its own configuration and
-# the same own checks. Every step runs, and any failure fails the target at
-# the end.
+# routed repair stage works on them. Then two branches run side by side: the
+# base's whole sign-off in both modes, with the own checks on its netlist and
+# database and the parasitics that sign-off extracted; and the ECO rounds at
+# 144 MHz from the repaired base, the ECO revision's whole sign-off with its
+# own configuration, and the same own checks on it. Every step runs, and any
+# failure fails the target at the end.
 SIGNOFF_OUT := build/signoff/callington_cov
 SIGNOFF_BASE_OUT := build/signoff/callington_cov_base
 ECO_CONFIG := signoff/callington_cov_eco.toml
 SIGNOFF_ECO_OUT := build/signoff/callington_cov_eco
-# SIGNOFF_ARGS=--record writes runs/signoff.csv from the run, to be committed
+# SIGNOFF_ARGS=--record writes runs/signoff.csv from the run, to be committed;
+# SIGNOFF_ARGS=--release judges both revisions by the release bars
 SIGNOFF_ARGS ?=
 
-.PHONY: own-checks signoff-eco
+.PHONY: own-checks signoff-base signoff-eco
 
 $(FLOW_RESULTS)/6_final.gds:
 	$(MAKE) final
@@ -103,11 +105,15 @@ signoff: $(FLOW_RESULTS)/6_final.gds
 	status=0; \
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) -D variant=base --only parasitics --out $(SIGNOFF_BASE_OUT) || status=1; \
 	$(MAKE) repair REPAIR_PARASITICS=$(SIGNOFF_BASE_OUT)/parasitics || status=1; \
+	$(MAKE) -k -j 2 --output-sync=line signoff-base signoff-eco || status=1; \
+	exit $$status
+
+signoff-base:
+	status=0; \
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) || status=1; \
 	slow=$(call spef_of,$(SIGNOFF_OUT),slow); fast=$(call spef_of,$(SIGNOFF_OUT),fast); \
 	if [ -z "$$slow" ] || [ -z "$$fast" ]; then echo "signoff: no extracted parasitics under $(SIGNOFF_OUT)"; status=1; fi; \
 	$(MAKE) -k own-checks SLOW_SPEF=$$slow FAST_SPEF=$$fast || status=1; \
-	$(MAKE) signoff-eco || status=1; \
 	exit $$status
 
 signoff-eco:
@@ -117,7 +123,8 @@ signoff-eco:
 	slow=$(call spef_of,$(SIGNOFF_ECO_OUT),slow); fast=$(call spef_of,$(SIGNOFF_ECO_OUT),fast); \
 	if [ -z "$$slow" ] || [ -z "$$fast" ]; then echo "signoff: no extracted parasitics under $(SIGNOFF_ECO_OUT)"; status=1; fi; \
 	$(MAKE) -k own-checks NETCHECK=build/netcheck_eco DATABASE=$(ECO_RESULTS)/eco/6_final.odb \
-		NETLIST=$(ECO_RESULTS)/eco/6_final.v SLOW_SPEF=$$slow FAST_SPEF=$$fast CORE_PERIOD=$(ECO_PERIOD) || status=1; \
+		NETLIST=$(ECO_RESULTS)/eco/6_final.v SLOW_SPEF=$$slow FAST_SPEF=$$fast CORE_PERIOD=$(ECO_PERIOD) \
+		FOUR_STATE_DIR=build/netcheck_eco/four_state || status=1; \
 	exit $$status
 
 own-checks: scan-shift check-targets four-state

@@ -3,15 +3,26 @@
 # that sign-off extracts from it (round repair1), and each later round
 # (repair2, repair3) starts from the round before with sign-off's extraction of
 # it; the last round is copied to the variant repair. The ECO revision starts
-# from the repaired, signed-off base with the parasitics of its sign-off run.
+# from the repaired base with the parasitics that sign-off extracts from it
+# (the same extraction as the base's whole run: sign-off extracts one nominal
+# corner, deterministically, and the files differ only in their date line), so
+# that the ECO rounds can run beside the base's whole sign-off run.
 ECO_WORK ?= $(FLOW_WORK)
 REPAIR_START ?= $(FLOW_RESULTS)/6_final.odb
 REPAIR_PARASITICS ?= $(FLOW_ROOT)/build/signoff/callington_cov_base/parasitics
 REPAIR_ROUNDS ?= 3
 ECO_BASE ?= $(ECO_RESULTS)/repair/6_final.odb
-ECO_BASE_PARASITICS ?= $(FLOW_ROOT)/build/signoff/callington_cov/parasitics
+ECO_BASE_EXTRACTION := $(FLOW_ROOT)/build/signoff/callington_cov_repair
+ECO_BASE_PARASITICS ?= $(ECO_BASE_EXTRACTION)/parasitics
 ECO_ROUNDS ?= 2
 ECO_CORES ?= $(FLOW_CORES)
+# threads of each round, in order: detailed routing's result follows the
+# thread count, and these are the counts that built the signed-off databases
+# (repair rounds at 7, 7 and 8, ECO rounds at 7 and 7). A round without an
+# entry runs at ECO_CORES.
+REPAIR_ROUND_CORES ?= 7 7 8
+ECO_ROUND_CORES ?= 7 7
+round_cores = $(or $(word $(2),$(1)),$(ECO_CORES))
 # empty for a full repair, small numbers for a short trial
 ECO_REPAIR_PASSES ?=
 # The router closed every clean run within seven iterations. A net that it
@@ -41,15 +52,15 @@ ECO_RESULTS = $(ECO_HOME)/results/ihp-sg13g2/callington_cov
 ECO_REPORTS = $(ECO_HOME)/reports/ihp-sg13g2/callington_cov
 ECO_BASE_DB = $(abspath $(ECO_BASE))
 ECO_PARASITICS = $(abspath $(ECO_BASE_PARASITICS))
-ECO_ORFS = env TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(FLOW_MK_DIR)/config.mk WORK_HOME=$(ECO_HOME) NUM_CORES=$(ECO_CORES) \
+eco_orfs = env TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(FLOW_MK_DIR)/config.mk WORK_HOME=$(ECO_HOME) NUM_CORES=$(1) \
 	$(ECO_HOME)/objects/sram_views/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib \
 	$(ECO_HOME)/objects/sram_views/RM_IHPSG13_1P_256x64_c2_bm_bist_fast_1p32V_m55C.lib
 
 # one round: variant, start database, slow and fast parasitics, period, limit,
-# the database that the changes are counted against, and the estimate of the
-# nets that it changes (global_routing from the flow's database, placement from
-# a round's, see round.tcl)
+# the database that the changes are counted against, the estimate of the nets
+# that it changes (global_routing from the flow's database, placement from a
+# round's, see round.tcl), and its threads
 # The round writes 6_1_fill.odb and its SDC into its own variant, and the stock
 # final report and GDS steps build 6_final.* from there. An empty limit reports
 # the share of the base without holding the round to it.
@@ -57,8 +68,8 @@ define eco_round
 	env ECO_START=$(2) ECO_SLOW_SPEF=$(3) ECO_FAST_SPEF=$(4) CORE_PERIOD=$(5) ECO_BASE=$(7) ECO_ESTIMATE=$(8) \
 		ECO_REPAIR_PASSES=$(ECO_REPAIR_PASSES) ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) \
 		ECO_ANTENNA_ROUNDS=$(ECO_ANTENNA_ROUNDS) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_CAP_MARGIN=$(ECO_CAP_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
-		$(ECO_ORFS) FLOW_VARIANT=$(1) run RUN_SCRIPT=$(ECO_SCRIPTS)/round.tcl RUN_LOG_NAME_STEM=6_0_eco_round
-	$(ECO_ORFS) FLOW_VARIANT=$(1) do-6_report do-gds
+		$(call eco_orfs,$(9)) FLOW_VARIANT=$(1) run RUN_SCRIPT=$(ECO_SCRIPTS)/round.tcl RUN_LOG_NAME_STEM=6_0_eco_round
+	$(call eco_orfs,$(9)) FLOW_VARIANT=$(1) do-6_report do-gds
 	cp $(ECO_RESULTS)/$(1)/6_1_fill.sdc $(ECO_RESULTS)/$(1)/6_final.sdc
 	env ECO_BASE=$(7) ECO_RESULT=$(ECO_RESULTS)/$(1)/6_final.odb ECO_LIMIT_PCT=$(6) \
 		ECO_CHANGES_REPORT=$(ECO_REPORTS)/$(1)/6_eco_changes.rpt \
@@ -86,7 +97,7 @@ define repair_round_rule
 $(ECO_REPORTS)/repair$(1)/6_eco_changes.rpt: $(if $(filter 1,$(1)),$(REPAIR_DB),$(ECO_REPORTS)/repair$(call eco_previous,$(1))/6_eco_changes.rpt)
 	$(if $(filter 1,$(1)),,signoff run $(CONFIG) -j $(ECO_CORES) -D variant=repair$(call eco_previous,$(1)) --only parasitics \
 		--out $(call repair_extraction,$(call eco_previous,$(1))))
-	$$(call eco_round,repair$(1),$(call repair_start,$(1)),$(call repair_spef,$(1))/slow_1p08V_125C.spef,$(call repair_spef,$(1))/fast_1p32V_m40C.spef,$(REPAIR_PERIOD),,$(REPAIR_DB),$(call repair_estimate,$(1))) \
+	$$(call eco_round,repair$(1),$(call repair_start,$(1)),$(call repair_spef,$(1))/slow_1p08V_125C.spef,$(call repair_spef,$(1))/fast_1p32V_m40C.spef,$(REPAIR_PERIOD),,$(REPAIR_DB),$(call repair_estimate,$(1)),$(call round_cores,$(REPAIR_ROUND_CORES),$(1))) \
 		|| { mv $$@ $$@.failed; exit 1; }
 endef
 $(foreach round,$(shell seq 1 $(REPAIR_ROUNDS)),$(eval $(call repair_round_rule,$(round))))
@@ -98,7 +109,7 @@ repair: $(ECO_REPORTS)/repair$(REPAIR_ROUNDS)/6_eco_changes.rpt
 	cp $(addprefix $(ECO_RESULTS)/repair$(REPAIR_ROUNDS)/6_final.,odb gds v sdc spef) $(ECO_RESULTS)/repair/
 
 # ECO rounds at 144 MHz
-# Round 1 reads the parasitics that sign-off extracted from the repaired base,
+# Round 1 reads the parasitics that sign-off extracts from the repaired base,
 # and each later round sign-off's extraction of the round before it (the final
 # report's own extraction is one nominal corner: a second round on it on run15
 # started 0.2 ns above sign-off's slow corner and repaired 5 endpoints). A round
@@ -109,13 +120,16 @@ eco_extraction = $(FLOW_ROOT)/build/signoff/callington_cov_eco$(1)
 eco_start = $(if $(filter 1,$(1)),$(ECO_BASE_DB),$(ECO_RESULTS)/eco$(call eco_previous,$(1))/6_final.odb)
 eco_slow = $(if $(filter 1,$(1)),$(ECO_PARASITICS),$(call eco_extraction,$(call eco_previous,$(1)))/parasitics)/slow_1p08V_125C.spef
 eco_fast = $(if $(filter 1,$(1)),$(ECO_PARASITICS),$(call eco_extraction,$(call eco_previous,$(1)))/parasitics)/fast_1p32V_m40C.spef
+# the base's extraction, unless other parasitics are given for round 1
+ECO_BASE_EXTRACT = $(if $(filter $(ECO_BASE_EXTRACTION)/parasitics,$(ECO_BASE_PARASITICS)),\
+	signoff run $(CONFIG) -j $(ECO_CORES) -D variant=repair --only parasitics --out $(ECO_BASE_EXTRACTION))
 eco_extract = signoff run $(ECO_CONFIG) -j $(ECO_CORES) --only parasitics --out $(call eco_extraction,$(1)) \
 	-D round=$(shell realpath -m --relative-to=$(ECO_SIGNOFF_HOME) $(ECO_RESULTS)/eco$(1))
 
 define eco_round_rule
 $(ECO_REPORTS)/eco$(1)/6_eco_changes.rpt: $(if $(filter 1,$(1)),$(ECO_BASE_DB),$(ECO_REPORTS)/eco$(call eco_previous,$(1))/6_eco_changes.rpt)
-	$(if $(filter 1,$(1)),,$$(call eco_extract,$(call eco_previous,$(1))))
-	$$(call eco_round,eco$(1),$(call eco_start,$(1)),$(call eco_slow,$(1)),$(call eco_fast,$(1)),$(ECO_PERIOD),$(ECO_LIMIT_PCT),$(ECO_BASE_DB),placement) \
+	$(if $(filter 1,$(1)),$$(ECO_BASE_EXTRACT),$$(call eco_extract,$(call eco_previous,$(1))))
+	$$(call eco_round,eco$(1),$(call eco_start,$(1)),$(call eco_slow,$(1)),$(call eco_fast,$(1)),$(ECO_PERIOD),$(ECO_LIMIT_PCT),$(ECO_BASE_DB),placement,$(call round_cores,$(ECO_ROUND_CORES),$(1))) \
 		|| { mv $$@ $$@.failed; exit 1; }
 endef
 $(foreach round,$(shell seq 1 $(ECO_ROUNDS)),$(eval $(call eco_round_rule,$(round))))
