@@ -52,7 +52,7 @@ ECO_RESULTS = $(ECO_HOME)/results/ihp-sg13g2/callington_cov
 ECO_REPORTS = $(ECO_HOME)/reports/ihp-sg13g2/callington_cov
 ECO_BASE_DB = $(abspath $(ECO_BASE))
 ECO_PARASITICS = $(abspath $(ECO_BASE_PARASITICS))
-eco_orfs = env TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+eco_orfs = env TMPDIR=/tmp $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(FLOW_MK_DIR)/config.mk WORK_HOME=$(ECO_HOME) NUM_CORES=$(1) \
 	$(ECO_HOME)/objects/sram_views/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib \
 	$(ECO_HOME)/objects/sram_views/RM_IHPSG13_1P_256x64_c2_bm_bist_fast_1p32V_m55C.lib
@@ -62,14 +62,19 @@ eco_orfs = env TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile
 # that it changes (global_routing from the flow's database, placement from a
 # round's, see round.tcl), and its threads
 # The round writes 6_1_fill.odb and its SDC into its own variant, and the stock
-# final report and GDS steps build 6_final.* from there. An empty limit reports
+# final report and GDS steps build 6_final.* from there. The flow's make runs
+# serially (-j 1) and the two steps as two calls: named together under a
+# parent make's -j, they ran side by side, and the GDS step read a 6_final.def
+# that the report had not yet written (the first release run's ECO round 1
+# stopped there). An empty limit reports
 # the share of the base without holding the round to it.
 define eco_round
 	env ECO_START=$(2) ECO_SLOW_SPEF=$(3) ECO_FAST_SPEF=$(4) CORE_PERIOD=$(5) ECO_BASE=$(7) ECO_ESTIMATE=$(8) \
 		ECO_REPAIR_PASSES=$(ECO_REPAIR_PASSES) ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) \
 		ECO_ANTENNA_ROUNDS=$(ECO_ANTENNA_ROUNDS) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_CAP_MARGIN=$(ECO_CAP_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
 		$(call eco_orfs,$(9)) FLOW_VARIANT=$(1) run RUN_SCRIPT=$(ECO_SCRIPTS)/round.tcl RUN_LOG_NAME_STEM=6_0_eco_round
-	$(call eco_orfs,$(9)) FLOW_VARIANT=$(1) do-6_report do-gds
+	$(call eco_orfs,$(9)) FLOW_VARIANT=$(1) do-6_report
+	$(call eco_orfs,$(9)) FLOW_VARIANT=$(1) do-gds
 	cp $(ECO_RESULTS)/$(1)/6_1_fill.sdc $(ECO_RESULTS)/$(1)/6_final.sdc
 	env ECO_BASE=$(7) ECO_RESULT=$(ECO_RESULTS)/$(1)/6_final.odb ECO_LIMIT_PCT=$(6) \
 		ECO_CHANGES_REPORT=$(ECO_REPORTS)/$(1)/6_eco_changes.rpt \
