@@ -115,7 +115,8 @@ clock with both clocks running (see :doc:`interface`).
 
 Insertion delays of the repaired base (run17 with its three-round repair,
 ``make check-targets`` on sign-off's extraction, from the clock port to the
-registers' clock pins):
+registers' clock pins; the release run rebuilt the database byte for byte and
+its own checks gave the same figures):
 
 .. list-table::
    :header-rows: 1
@@ -145,7 +146,7 @@ block is the Metal1 rails joined straight to TopMetal1 straps (2.2 um wide,
 joined to TopMetal1.
 
 Static drop of the repaired base in sign-off's IR check (run17 with its
-three-round repair, whole run), with every one of the 108 TopMetal1 pin
+three-round repair, whole run, and the same in the release run), with every one of the 108 TopMetal1 pin
 shapes of a net taken as an ideal supply: worst 2.44 mV on ``VDD`` and 2.42 mV
 on ``VSS``, 0.20% of 1.2 V each, against 3% a rail. The chip's own drop down to
 those straps adds to it.
@@ -165,12 +166,12 @@ Known misses
 ------------
 
 - Base revision: none in sign-off (SIGNOFF PASS, run17 after its three-round
-  repair). The plan's own target for the ``core_clk`` arrival spread over all
+  repair, in the whole run and in the release run with ``--release``). The plan's own target for the ``core_clk`` arrival spread over all
   registers is missed, 0.891 ns at the slow corner against 0.8 ns (409 ps at
   the fast corner); sign-off's port skew, which that target protects, passes.
   The clock-to-output arcs of the views include that spread.
 - ECO revision: none in sign-off (SIGNOFF PASS at 6.94444 ns, second ECO
-  round); the same clock arrival spread, 0.891 ns. Its views are written from
+  round, in the whole run and in the release run with ``--release``); the same clock arrival spread, 0.891 ns. Its views are written from
   the database of its second round.
 - The SRAMs are black boxes to DRC and LVS (the kit's macro), and their BIST
   inputs are tied inactive inside the block.

@@ -9,7 +9,7 @@ out with up to two interferer directions projected out. It is one flat block in
 IHP SG13G2 with ten 256x64 SRAMs, built for 138.24 MHz (base revision) and to
 be raised to 144 MHz by timing ECO on the routed base database.
 
-![routed layout of run17 after its second repair round](doc/layout.png)
+![routed layout of the signed-off base: run17 after its three repair rounds](doc/layout.png)
 
 The specification is in `doc/` (reStructuredText): `plan.rst` (size,
 floorplan, clocking, sizes and margins), `interface.rst` (ports, registers,
@@ -18,9 +18,14 @@ projection), `units.rst`, `integration.rst` and `design_review.rst`.
 
 ## Status
 
-Base revision (138.24 MHz, 7.23379 ns): signed off. `signoff run signoff/callington_cov.toml` gives SIGNOFF PASS on run17's repaired database (variant `repair`, after three repair rounds): 29 checks pass in both modes (func, shift) at the slow, typical and fast corners, among them setup (+0.269 ns at the slow corner), hold (+0.036 ns), clocks, electrical, routing, antennas, LVS, every DRC deck, IR drop, power (150.48 mW), gate-level simulation and the mutants. Of the project's own checks, scan shift and the four-state simulation pass, and `make check-targets` misses one target of the plan, the clock arrival spread (0.891 ns against 0.8 ns; see Open work).
+Release 1.0 is commit 3edf548 (see Release 1.0 below). Both revisions are
+signed off by the release run, `make signoff SIGNOFF_ARGS=--release`
+(`runs/release_1_0.rst`), which built them in a build folder that started
+empty, in two steps (see Release 1.0).
 
-ECO revision (144 MHz, 6.94444 ns): signed off. Two ECO rounds (`make eco`) from the signed-off base, within 0.03% of the base's instances with the macros and clock root unchanged; `signoff run signoff/callington_cov_eco.toml` gives SIGNOFF PASS on the second round: 30 checks pass, among them setup (+0.043 ns at the slow corner), hold (+0.036 ns), frozen, equivalence, LVS, every DRC deck, IR drop and power (156.74 mW with the workload at 6.94444 ns). A first whole run had failed power and IR because its configuration ran the workload at the base period. Of the own checks, scan shift and four-state pass, and check_targets misses the same clock arrival spread as the base (0.891 ns).
+Base revision (138.24 MHz, 7.23379 ns): signed off. `signoff run signoff/callington_cov.toml --release` gives SIGNOFF PASS on run17's repaired database (variant `repair`, after three repair rounds): 29 checks pass in both modes (func, shift) at the slow, typical and fast corners, among them setup (+0.269 ns at the slow corner), hold (+0.036 ns), clocks, electrical, routing, antennas, LVS, DRC, IR drop, power (150.48 mW), gate-level simulation, the mutants and the record. Of the project's own checks, scan shift and the four-state simulation pass, and `make check-targets` misses one target of the plan, the clock arrival spread (0.891 ns against 0.8 ns; see Open work).
+
+ECO revision (144 MHz, 6.94444 ns): signed off. Two ECO rounds (`make eco`) from the signed-off base, within 0.03% of the base's instances with the macros and clock root unchanged; `signoff run signoff/callington_cov_eco.toml --release` gives SIGNOFF PASS on the second round: 30 checks pass, among them setup (+0.043 ns at the slow corner), hold (+0.036 ns), frozen, equivalence, LVS, DRC, IR drop and power (156.74 mW with the workload at 6.94444 ns). Of the own checks, scan shift and four-state pass, and check_targets misses the same clock arrival spread as the base (0.891 ns).
 
 The RTL is frozen with the outline given in `doc/plan.rst` (Floorplan): core
 2,709.60 x 1,360.80 um, die 2,729.76 x 1,383.48 um, 52.0% starting
@@ -44,18 +49,23 @@ on its own extraction by corner, whose figures equal sign-off's
 (`runs/run17_calibrated_repair.rst`). The ECO revision is two rounds of the
 same script at 6.94444 ns from the repaired base (`make eco`).
 
-The figures below come from run17 (the committed flow from a clean build:
-run16's synthesis and placement with the tree and everything after it
-rebuilt, commit 5956911) with the repair stage of commits c022586 and 1d3bb42
-and the ECO rounds of commit 13f4605, each round at seven or eight threads,
-and from the whole sign-off run `signoff run signoff/callington_cov.toml -j 8
---record` on the base and `signoff run signoff/callington_cov_eco.toml -j 14
---record` on the ECO revision (configuration of commit c31f151), with the own
-checks (`make -k own-checks`) on each revision's netlist, database and
-extracted parasitics. These are the steps of `make signoff`, run stage by
-stage on the build folder rather than as one command from a clean checkout.
-`runs/signoff.csv` is the record of both whole runs. Every open item
-is listed in `signoff/pending`. Runs are listed in `runs/README.md`.
+The sign-off figures below come from the release run
+(`runs/release_1_0.rst`): `make signoff SIGNOFF_ARGS=--release` on a fresh
+clone of commit b127acd with an empty build folder, which built the flow, the
+repair rounds and the base's whole run and own checks, and stopped in the ECO
+branch on a race between two flow steps; then the same command at commit
+3edf548 in the same build folder, where make found the flow and the repair
+rounds up to date and ran the base's and the ECO revision's whole runs and
+own checks and the ECO rounds. The release run rebuilt run17's databases
+byte for byte: the flow's database checksum equals run17's after every stage,
+and the final databases and netlists of the base, the repair rounds and the
+ECO rounds equal those that were signed off stage by stage (commits c022586,
+1d3bb42, 13f4605), so its figures equal theirs. `runs/signoff.csv` was written
+by the whole runs without `--release` of those databases (`signoff run
+signoff/callington_cov.toml -j 8 --record` and `signoff run
+signoff/callington_cov_eco.toml -j 14 --record`), and the release run's record
+check passed 17 of 17 on both. Every open item is listed in `signoff/pending`.
+Runs are listed in `runs/README.md`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -65,43 +75,44 @@ is listed in `signoff/pending`. Runs are listed in `runs/README.md`.
 | rotation, first pivot read to first rotated write | 100 cycles | 82 | `tests/unit/engine/run.sh` |
 | projection of one dump under engine load | 10,368 cycles | 5,514 | `tests/unit/backend/run.sh` |
 | raw dump at N = 1 | 288 cycles | 141 | `tests/unit/backend/run.sh` |
-| line and branch coverage | 90% / 90% | 99.59% (1,952 of 1,960) / 98.67% (815 of 826) | bench-ci, run10 |
-| mutants (all / control) | 85% / 70% | 93.3% (28 of 30) / 95% (19 of 20); the three survivors are proved to change no port | run14 whole run, `make formal` |
+| line and branch coverage | 90% / 90% | 99.59% (1,952 of 1,960) / 98.67% (815 of 826) | release run; bench-ci |
+| mutants (all / control) | 85% / 70% | 93.3% (28 of 30) / 95% (19 of 20); the three survivors are proved to change no port | release run, `make formal` |
 | no control output unknown after reset | - | pass, both resets asserted together and released in either order | `make four-state` |
 | cells at synthesis (planned size about 68,000, LANES = 8) | 93,000 (1.5 x 62,000) | 67,930 without buffers and ties | CI |
 | starting utilization and aspect | 52%, about 2:1 | 52.0%, 1.99 (core 2,709.60 x 1,360.80 um) | CI |
 | routing overflow and wirelength at global route | 0 | 0, 6.53 m | run17 (run15: 0, 6.52 m) |
 | setup and hold after the repair at global route (the resizer's estimate) | 0 | +0.002 ns, +0.050 ns | run17 |
-| detailed-route violations and routing check | 0 | 0, pass | run17 repair3 whole run |
-| antennas | 0 | pass | run17 repair3 whole run |
-| setup, routed, slow corner, 7.23 ns | 0 | +0.269 ns (TNS 0; run17 repair1: -0.153 ns) | run17 repair3 whole run |
-| hold, routed, worst corner | 0 | +0.036 ns (fast corner) | run17 repair3 whole run |
-| clocks: tree, port skew, clock slew at typical (150 ps) | pass | pass | run17 repair3 whole run (run15: 250 ps on 2 pins) |
-| slew and capacitance pins, slow | 0 | 0 and 0 (least capacitance slack 4.42 fF, `u_bank1` `A_DOUT[12]`) | run17 repair3 whole run (run17 repair1: 0 and 1) |
+| detailed-route violations and routing check | 0 | 0, pass | release run, base |
+| antennas | 0 | pass | release run, base |
+| setup, routed, slow corner, 7.23 ns | 0 | +0.269 ns (TNS 0; run17 repair1: -0.153 ns) | release run, base |
+| hold, routed, worst corner | 0 | +0.036 ns (fast corner) | release run, base |
+| clocks: tree, port skew, clock slew at typical (150 ps) | pass | pass | release run, base (run15: 250 ps on 2 pins) |
+| slew and capacitance pins, slow | 0 | 0 and 0 (least capacitance slack 4.42 fF, `u_bank1` `A_DOUT[12]`) | release run, base (run17 repair1: 0 and 1) |
 | instances added or moved by the repair stage | - | 0.48% after round 1, 0.56% after round 2, 0.58% after round 3 | run17 repair1 to repair3 |
-| LVS | clean | clean | run17 repair3 whole run |
-| DRC (kit deck, back end, front end, wells, latch-up) | clean | clean, every deck (6,040 s) | run17 repair3 whole run |
-| gate-level bench, synthesized and final netlists | every run passes | 24 of 24 | run17 repair3 whole run |
-| power on the bench workload, static IR drop | -, 3% a rail | 150.48 mW; IR worst 2.44 mV on VDD and 2.42 mV on VSS (0.20%) | run17 repair3 whole run |
-| core_clk arrival spread, slow | 0.8 ns | 0.891 ns (2.140 to 3.031 ns; run14 0.845, run16's base 1.016, run17 repair1 0.921): missed, see Open work | run17 repair3, `make check-targets` |
-| SRAM clock early against its capture register, slow | 0.5 to 1.0 ns | 0.590 to 0.932 ns, all ten within | run17 repair3, `make check-targets` |
-| scan shift through every chain, final netlist | every chain | pass, 8 chains | run17 repair3, `make scan-shift` |
-| four-state simulation | no control output unknown | pass | run17 repair3 own checks |
-| ECO revision at 144 MHz: whole sign-off at 6.94444 ns | SIGNOFF PASS | SIGNOFF PASS, 30 checks (a first run failed power and IR on the workload's period, since corrected) | eco2 (run17 repair3 and two ECO rounds) whole run |
-| ECO revision: setup at 6.94 ns, hold, instances added or moved | 0, 0, at most 4% | +0.043 ns, +0.036 ns, 0.03% of the base (both rounds) | eco2 whole run; `eco/count_changes.tcl` |
-| ECO revision: scan shift, four-state, check_targets | pass | scan shift pass, four-state pass, check_targets: the clock arrival spread 0.891 ns against 0.8 ns (the rest pass) | eco2 own checks |
+| LVS | clean | clean | release run, base |
+| DRC | clean | clean: the kit's deck (590 rules) and the GDS against the database; the extra rules and density, which a release of over 10,000 cells leaves out, clean as well in the run without `--release` (6,040 s) | release run, base; run17 repair3 whole run |
+| gate-level bench, synthesized and final netlists | every run passes | 24 of 24 | release run, base |
+| power on the bench workload, static IR drop | -, 3% a rail | 150.48 mW; IR worst 2.44 mV on VDD and 2.42 mV on VSS (0.20%) | release run, base |
+| core_clk arrival spread, slow | 0.8 ns | 0.891 ns (2.140 to 3.031 ns; run14 0.845, run16's base 1.016, run17 repair1 0.921): missed, see Open work | release run, base own checks (`make check-targets`) |
+| SRAM clock early against its capture register, slow | 0.5 to 1.0 ns | 0.590 to 0.932 ns, all ten within | release run, base own checks |
+| scan shift through every chain, final netlist | every chain | pass, 8 chains, 5,344 shift steps | release run, base own checks (`make scan-shift`) |
+| four-state simulation | no control output unknown | pass | release run, own checks |
+| ECO revision at 144 MHz: whole sign-off at 6.94444 ns | SIGNOFF PASS | SIGNOFF PASS, 30 checks (an earlier whole run failed power and IR on the workload's period, since corrected) | release run, ECO (eco2 whole run without `--release` as well) |
+| ECO revision: setup at 6.94 ns, hold, instances added or moved | 0, 0, at most 4% | +0.043 ns, +0.036 ns, 0.03% of the base (both rounds) | release run, ECO; `eco/count_changes.tcl` |
+| ECO revision: scan shift, four-state, check_targets | pass | scan shift pass, four-state pass, check_targets: the clock arrival spread 0.891 ns against 0.8 ns (the rest pass) | release run, ECO own checks |
 
 "bench-ci" is `make bench-ci` (`signoff run --only
 lock,design,bench,mutants,coverage`) on the frozen RTL. run14 and earlier runs
 are described in `runs/README.md`. run16 is `make final` from an empty build
 folder at commit 463812d; run17 is run16's synthesis and placement with the
-flow of commit 5956911 from the tree on. "run17 repair3 whole run" is `signoff
-run signoff/callington_cov.toml -j 8 --record` on the variant `repair` (the
-third repair round), and "eco2 whole run" `signoff run
-signoff/callington_cov_eco.toml -j 7 --record` on the variant `eco` (the
-second ECO round); the own checks ran on each with the parasitics that it
-extracted (`make -k own-checks`, with the ECO revision's database, netlist and
-period for the second).
+flow of commit 5956911 from the tree on, and the release run rebuilt it from
+an empty build folder with the same result. "release run, base" and "release
+run, ECO" are the two whole runs `signoff run ... --release` inside the
+release run, on the variant `repair` (the third repair round) and the variant
+`eco` (the second ECO round); the own checks ran on each with the parasitics
+that it extracted. "run17 repair3 whole run" and "eco2 whole run" are the
+earlier whole runs without `--release` of the same databases (`-j 8` and
+`-j 14`, `--record`).
 
 The planned size is corrected to about 68,000 cells (`doc/plan.rst`, Size).
 LANES = 8 is the lowest lane count that keeps the 18-cycle frame (six lanes
@@ -126,10 +137,14 @@ Open work:
   (the same `stage_data[167]` shorts over `u_ct3` against the macro's supply
   stripes); the second and third rounds reported none, and sign-off's
   routing, DRC and LVS pass on the third.
-- The release: one `make signoff` from a clean checkout of the release
-  commit, which rebuilds both revisions to GDS (about eight hours here,
-  longer than one working session), and `signoff run --release` on both
-  configurations. Not run.
+- The release run came in two steps (`runs/release_1_0.rst`): the command
+  from a clean checkout of b127acd stopped in the ECO branch on a race of two
+  flow steps under make's `-j 2`, and after the fix (3edf548) the same
+  command finished in that build folder with the flow and the repair rounds
+  up to date. One `make signoff` from a clean checkout of 3edf548 itself is
+  the remaining step (row `release` of `signoff/pending`).
+- `make signoff` exits with an error while check_targets misses the clock
+  arrival spread; every other step of the release run passed.
 
 Known weaknesses of the checks:
 
@@ -162,6 +177,45 @@ Known weaknesses of the checks:
   A_ADDR, A_CLK and the rest), so the nets into the SRAMs are in the antenna
   check and repair like any other net.
 
+## Release 1.0
+
+Release 1.0 is commit 3edf548. The commits after it change documentation
+only. Its release run is `make signoff SIGNOFF_ARGS=--release`
+(`runs/release_1_0.rst`), and `make handoff` in the same build folder built
+the hand-off views of both revisions (`doc/integration.rst`, Hand-off views).
+
+Signed off at the release:
+
+- Base revision, `callington_cov` at 7.23379 ns: `signoff run
+  signoff/callington_cov.toml --release` gives SIGNOFF PASS, 29 checks passed
+  (setup +0.269 ns, hold +0.036 ns, power 150.48 mW).
+- ECO revision, `callington_cov_eco` at 6.94444 ns: `signoff run
+  signoff/callington_cov_eco.toml --release` gives SIGNOFF PASS, 30 checks
+  passed (setup +0.043 ns, hold +0.036 ns, power 156.74 mW, 0.03% of the
+  base's instances added or moved).
+- Own checks on both: scan shift through all 8 chains and the four-state
+  simulation pass.
+
+Not met or not judged at the release:
+
+- The core_clk arrival spread, 0.891 ns at the slow corner against the plan's
+  0.8 ns, in both revisions: `make check-targets` fails on it, and so `make
+  signoff` ends with an error. Row `check_targets` of `signoff/pending`; cause
+  and attempts under Open work.
+- The release run's folder has no locked limits beside it, so its lock check
+  compared nothing (N/A in both whole runs). A `--release` run of the same
+  base database in the project's working folder passed the lock check, with
+  SIGNOFF PASS and 30 checks passed.
+- A release of over 10,000 cells leaves out the kit's extra DRC rules and the
+  density check; both passed in the whole runs without `--release` of the
+  same databases (run17 repair3 and eco2 whole runs).
+- The release run is two commands, not one (see Open work): the flow and the
+  repair rounds came from a clean checkout of b127acd, and the rest from
+  3edf548 in the same build folder. The change between them is in the ECO
+  and repair rounds' make recipe only (the order of two flow steps), and the
+  databases equal those of the earlier stage-by-stage sign-off byte for
+  byte. Row `release` of `signoff/pending`.
+
 ## Tools
 
 The project needs the machine's `signoff` command (the sign-off; only
@@ -179,10 +233,10 @@ Verilog, KLayout and Python 3 with NumPy.
 | `make four-state` | Icarus simulation with the kit's cell and SRAM models: no control output unknown after reset |
 | `make place`, `make cts`, `make route`, `make final` | the flow stages in `build/flow` |
 | `make placed-timing` | setup at the slow corner on the placed database after a scratch repair, at 7.23 and 6.94 ns |
-| `make signoff` | the flow to GDS, the parasitics that `signoff` extracts from it, the routed repair stage, `signoff run signoff/callington_cov.toml` on the repaired database in both modes and corners, the own checks on its netlist with the extracted parasitics, then the ECO rounds, `signoff run signoff/callington_cov_eco.toml` and the own checks on the ECO revision; `SIGNOFF_ARGS=--record` writes `runs/signoff.csv` |
+| `make signoff` | the flow to GDS, the parasitics that `signoff` extracts from it and the routed repair stage; then side by side `signoff run signoff/callington_cov.toml` on the repaired database in both modes and corners with the own checks on its netlist and extracted parasitics, and the ECO rounds, `signoff run signoff/callington_cov_eco.toml` and the own checks on the ECO revision (about four hours here); `SIGNOFF_ARGS=--release` judges both by the release bars, `SIGNOFF_ARGS=--record` writes `runs/signoff.csv` |
 | `make scan-shift` | shifts a pattern through every scan chain of the final netlist (Verilator, cells from Liberty) |
 | `make repair` | the routed repair stage in three rounds (`REPAIR_ROUNDS`): design repair to half the slew limit, setup (to a margin of 0.25 ns) and hold repair at 7.23 ns with the changed nets estimated per corner as the extraction scales them, buffers for pins over or within 2 fF of a limit, clock fixes, incremental routing, antenna repair and fill, and the round's own figures on its extraction by corner; round 1 (`make repair1`, variant `repair1`) on the parasitics that `signoff` extracted from the base, rounds 2 and 3 (`repair2`, `repair3`) on those that it extracts from the round before; the last is copied to the variant `repair` |
-| `make eco` | the ECO rounds at 6.94444 ns (`ECO_ROUNDS`, default 2), each from the one before on `signoff`'s extraction of it, with the instances added or moved counted against the base (at most 4%) |
+| `make eco` | the ECO rounds at 6.94444 ns (`ECO_ROUNDS`, default 2): round 1 from the repaired base on `signoff`'s extraction of it, each later one from the round before on `signoff`'s extraction of that, with the instances added or moved counted against the base (at most 4%); each repair and ECO round runs at the thread count that built the signed-off database (`REPAIR_ROUND_CORES` 7 7 8, `ECO_ROUND_CORES` 7 7), since detailed routing's result follows it |
 | `make handoff` | the hand-off views of both revisions under `build/handoff` (`doc/integration.rst`, Hand-off views); `make handoff-base` for the base alone |
 | `make formal` | the proofs that the surviving mutants change no port of their unit (SymbiYosys, z3), each also run once on a mutation that must fail |
 | `make check-targets` | the targets that `signoff` does not measure: utilization, the SRAM clock offset, clock skew and insertion delay at the port registers, clock slew at every corner |

@@ -65,11 +65,16 @@ something have a record beside this table.
 | eco2 | second ECO round, on sign-off's extraction of eco1, 7 threads | ECO round, GDS; whole sign-off run of the ECO configuration (`--record`, 14 jobs): SIGNOFF PASS, 30 passed (a first run failed power and IR on the workload's period) | +0.043 at 6.94 | 0 | +0.036 | - | 0 | 1,403,820 | `run17_calibrated_repair.rst` |
 | eco16t | one ECO round at 6.94 ns from run15's repaired database (placement estimate) | `signoff --only` of the ECO configuration | -0.079 at 6.94 | -0.151 | +0.033 | - | 0 | - | `run16_closure.rst` |
 | eco15r2 | eco16t and a second round on sign-off's extraction of the first | `signoff --only` of the ECO configuration (eight checks, all pass) | +0.026 at 6.94 | 0 | +0.033 | - | 0 | - | `run16_closure.rst` |
+| release (rel_base) | run17 repair3, the signed-off base, in the working folder | `signoff run signoff/callington_cov.toml --release -j 4`: SIGNOFF PASS, 30 passed (lock included) | +0.269 | 0 | +0.036 | - | 0 | 1,403,610 | `release_1_0.rst` |
+| release 1 | `make signoff SIGNOFF_ARGS=--release`, fresh clone of b127acd, empty build folder | flow, three repair rounds and ECO round 1 byte for byte as before; base whole run `--release`: SIGNOFF PASS, 29 passed; ECO branch stopped in round 1's GDS step (two flow steps raced under `-j 2`) | +0.269 | 0 | +0.036 | 0 | 0 | 1,403,610 | `release_1_0.rst` |
+| release 2 | the same command at 3edf548 in release 1's build folder (flow and repair rounds up to date) | base whole run `--release`: SIGNOFF PASS, 29 passed; ECO rounds as before; ECO whole run `--release`: SIGNOFF PASS, 30 passed | +0.269; +0.043 at 6.94 | 0 | +0.036 | - | 0 | 1,403,610; 1,403,820 | `release_1_0.rst` |
 | ci | landed RTL | global placement, early sign-off, floorplan check | - | - | - | - | - | - | `run2_pipelined_placement.rst` |
 
-`signoff.csv` holds the main figures of the last whole sign-off run, written
-by `signoff` itself with `--record`: for `callington_cov`, run17 repair3, run
-by hand as `signoff run signoff/callington_cov.toml -j 8 --record`; for
-`callington_cov_eco`, eco2, as `signoff run signoff/callington_cov_eco.toml -j
-14 --record`; both SIGNOFF PASS. The record check compares each later whole
-run with them.
+`signoff.csv` holds the main figures of the whole sign-off runs without
+`--release`, written by `signoff` itself with `--record`: for
+`callington_cov`, run17 repair3, run by hand as `signoff run
+signoff/callington_cov.toml -j 8 --record`; for `callington_cov_eco`, eco2, as
+`signoff run signoff/callington_cov_eco.toml -j 14 --record`; both SIGNOFF
+PASS. A release run may not record; the release run rebuilt the same
+databases byte for byte, its figures equal the record to its six digits, and its record check
+passed 17 of 17 on both revisions.
