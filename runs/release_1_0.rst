@@ -2,7 +2,8 @@ Release 1.0 run
 ===============
 
 The release run is ``make signoff SIGNOFF_ARGS=--release`` on a checkout of
-the repository with an empty build folder. It builds the base with the flow
+the repository with an empty build folder. Release 1.0's release run is
+attempt 3 below: one such command from a fresh clone of commit 3edf548. It builds the base with the flow
 to GDS, extracts it with sign-off, runs the three routed repair rounds, and
 then runs two branches side by side (commit b127acd): the base's whole
 sign-off ``signoff run signoff/callington_cov.toml --release`` with the own
@@ -99,6 +100,30 @@ Attempt 3: clean checkout of 3edf548
 ------------------------------------
 
 A fresh clone of commit 3edf548 with its build folder linked to an empty
-folder, in a folder beside which the locked limits are found, was started at
-03:29 UTC with ``make signoff SIGNOFF_ARGS=--release`` at a lower scheduling
-priority. It had not finished when this record was written.
+folder, in a folder beside which the locked limits are found, at a lower
+scheduling priority while attempt 2 and a CI run shared the machine, from
+03:29 to 06:53 UTC (3 hours 23 minutes). This is the release run of
+Release 1.0.
+
+- Flow to GDS, 61 minutes; three repair rounds from 04:32 to 05:54 (round
+  ends -0.143, +0.235, +0.269 ns); base whole run beside the ECO rounds from
+  05:56 to 06:12; ECO rounds from 05:56 to 06:30 (round 1 -0.020 to +0.114 ns,
+  round 2 +0.043 ns at 6.94444 ns, 0.03% of the base's instances added or
+  moved); ECO whole run from 06:32 to about 06:52, then the own checks.
+- Every final database and netlist (``base``, ``repair1`` to ``repair3``,
+  ``repair``, ``eco1``, ``eco2``, ``eco``) is equal byte for byte to those of
+  attempts 1 and 2 and of the earlier stage-by-stage sign-off.
+- Base whole run with ``--release``: SIGNOFF PASS, 30 passed, the lock
+  included (setup +0.26897 ns, hold +0.035681 ns, power 150.48 mW); not
+  applicable: frozen, rebuilt, levels, faults.
+- ECO whole run with ``--release``: SIGNOFF PASS, 31 passed, the lock and
+  frozen included (setup +0.043398 ns at 6.94444 ns, hold +0.035556 ns, power
+  156.74 mW); not applicable: rebuilt, levels, faults.
+- Both whole runs' figures equal ``runs/signoff.csv`` to its six digits; the
+  record check passed on both.
+- Own checks on both revisions: scan shift PASS (5,344 shift steps), four-state
+  PASS, check_targets FAIL on the core_clk arrival spread only (891 ps against
+  at most 800 ps), so ``make signoff`` ends with an error, as in attempt 2.
+- ``make handoff`` in the same checkout afterwards built the hand-off views of
+  both revisions (exit 0); the Liberty models, pin order, LEF, netlists and
+  SDC equal the earlier ones but for date lines.

@@ -19,13 +19,13 @@ projection), `units.rst`, `integration.rst` and `design_review.rst`.
 ## Status
 
 Release 1.0 is commit 3edf548 (see Release 1.0 below). Both revisions are
-signed off by the release run, `make signoff SIGNOFF_ARGS=--release`
-(`runs/release_1_0.rst`), which built them in a build folder that started
-empty, in two steps (see Release 1.0).
+signed off by the release run: one `make signoff SIGNOFF_ARGS=--release`
+from a clean checkout of 3edf548 with an empty build folder
+(`runs/release_1_0.rst`).
 
-Base revision (138.24 MHz, 7.23379 ns): signed off. `signoff run signoff/callington_cov.toml --release` gives SIGNOFF PASS on run17's repaired database (variant `repair`, after three repair rounds): 29 checks pass in both modes (func, shift) at the slow, typical and fast corners, among them setup (+0.269 ns at the slow corner), hold (+0.036 ns), clocks, electrical, routing, antennas, LVS, DRC, IR drop, power (150.48 mW), gate-level simulation, the mutants and the record. Of the project's own checks, scan shift and the four-state simulation pass, and `make check-targets` misses one target of the plan, the clock arrival spread (0.891 ns against 0.8 ns; see Open work).
+Base revision (138.24 MHz, 7.23379 ns): signed off. `signoff run signoff/callington_cov.toml --release` gives SIGNOFF PASS on run17's repaired database (variant `repair`, after three repair rounds): 30 checks pass in both modes (func, shift) at the slow, typical and fast corners, among them the lock, setup (+0.269 ns at the slow corner), hold (+0.036 ns), clocks, electrical, routing, antennas, LVS, DRC, IR drop, power (150.48 mW), gate-level simulation, the mutants and the record. Of the project's own checks, scan shift and the four-state simulation pass, and `make check-targets` misses one target of the plan, the clock arrival spread (0.891 ns against 0.8 ns; see Open work).
 
-ECO revision (144 MHz, 6.94444 ns): signed off. Two ECO rounds (`make eco`) from the signed-off base, within 0.03% of the base's instances with the macros and clock root unchanged; `signoff run signoff/callington_cov_eco.toml --release` gives SIGNOFF PASS on the second round: 30 checks pass, among them setup (+0.043 ns at the slow corner), hold (+0.036 ns), frozen, equivalence, LVS, DRC, IR drop and power (156.74 mW with the workload at 6.94444 ns). Of the own checks, scan shift and four-state pass, and check_targets misses the same clock arrival spread as the base (0.891 ns).
+ECO revision (144 MHz, 6.94444 ns): signed off. Two ECO rounds (`make eco`) from the signed-off base, within 0.03% of the base's instances with the macros and clock root unchanged; `signoff run signoff/callington_cov_eco.toml --release` gives SIGNOFF PASS on the second round: 31 checks pass, among them setup (+0.043 ns at the slow corner), hold (+0.036 ns), frozen, equivalence, LVS, DRC, IR drop and power (156.74 mW with the workload at 6.94444 ns). Of the own checks, scan shift and four-state pass, and check_targets misses the same clock arrival spread as the base (0.891 ns).
 
 The RTL is frozen with the outline given in `doc/plan.rst` (Floorplan): core
 2,709.60 x 1,360.80 um, die 2,729.76 x 1,383.48 um, 52.0% starting
@@ -50,14 +50,14 @@ on its own extraction by corner, whose figures equal sign-off's
 same script at 6.94444 ns from the repaired base (`make eco`).
 
 The sign-off figures below come from the release run
-(`runs/release_1_0.rst`): `make signoff SIGNOFF_ARGS=--release` on a fresh
-clone of commit b127acd with an empty build folder, which built the flow, the
-repair rounds and the base's whole run and own checks, and stopped in the ECO
-branch on a race between two flow steps; then the same command at commit
-3edf548 in the same build folder, where make found the flow and the repair
-rounds up to date and ran the base's and the ECO revision's whole runs and
-own checks and the ECO rounds. The release run rebuilt run17's databases
-byte for byte: the flow's database checksum equals run17's after every stage,
+(`runs/release_1_0.rst`): one `make signoff SIGNOFF_ARGS=--release` on a fresh
+clone of commit 3edf548 with an empty build folder, which built the flow to
+GDS, the three repair rounds, the base's whole run and own checks, the two ECO
+rounds and the ECO revision's whole run and own checks in 3 hours 23
+minutes. Two earlier attempts gave the same figures: a clean checkout of
+b127acd, which stopped in the ECO branch on a race of two flow steps, and the
+same command at 3edf548 in that build folder. The release run rebuilt run17's
+databases byte for byte: the flow's database checksum equals run17's after every stage,
 and the final databases and netlists of the base, the repair rounds and the
 ECO rounds equal those that were signed off stage by stage (commits c022586,
 1d3bb42, 13f4605), so its figures equal theirs. `runs/signoff.csv` was written
@@ -97,7 +97,7 @@ Runs are listed in `runs/README.md`.
 | SRAM clock early against its capture register, slow | 0.5 to 1.0 ns | 0.590 to 0.932 ns, all ten within | release run, base own checks |
 | scan shift through every chain, final netlist | every chain | pass, 8 chains, 5,344 shift steps | release run, base own checks (`make scan-shift`) |
 | four-state simulation | no control output unknown | pass | release run, own checks |
-| ECO revision at 144 MHz: whole sign-off at 6.94444 ns | SIGNOFF PASS | SIGNOFF PASS, 30 checks (an earlier whole run failed power and IR on the workload's period, since corrected) | release run, ECO (eco2 whole run without `--release` as well) |
+| ECO revision at 144 MHz: whole sign-off at 6.94444 ns | SIGNOFF PASS | SIGNOFF PASS, 31 checks (an earlier whole run failed power and IR on the workload's period, since corrected) | release run, ECO (eco2 whole run without `--release` as well) |
 | ECO revision: setup at 6.94 ns, hold, instances added or moved | 0, 0, at most 4% | +0.043 ns, +0.036 ns, 0.03% of the base (both rounds) | release run, ECO; `eco/count_changes.tcl` |
 | ECO revision: scan shift, four-state, check_targets | pass | scan shift pass, four-state pass, check_targets: the clock arrival spread 0.891 ns against 0.8 ns (the rest pass) | release run, ECO own checks |
 
@@ -137,12 +137,6 @@ Open work:
   (the same `stage_data[167]` shorts over `u_ct3` against the macro's supply
   stripes); the second and third rounds reported none, and sign-off's
   routing, DRC and LVS pass on the third.
-- The release run came in two steps (`runs/release_1_0.rst`): the command
-  from a clean checkout of b127acd stopped in the ECO branch on a race of two
-  flow steps under make's `-j 2`, and after the fix (3edf548) the same
-  command finished in that build folder with the flow and the repair rounds
-  up to date. One `make signoff` from a clean checkout of 3edf548 itself is
-  the remaining step (row `release` of `signoff/pending`).
 - `make signoff` exits with an error while check_targets misses the clock
   arrival spread; every other step of the release run passed.
 
@@ -180,17 +174,18 @@ Known weaknesses of the checks:
 ## Release 1.0
 
 Release 1.0 is commit 3edf548. The commits after it change documentation
-only. Its release run is `make signoff SIGNOFF_ARGS=--release`
-(`runs/release_1_0.rst`), and `make handoff` in the same build folder built
-the hand-off views of both revisions (`doc/integration.rst`, Hand-off views).
+only. Its release run is one `make signoff SIGNOFF_ARGS=--release` from a
+clean checkout of 3edf548 with an empty build folder
+(`runs/release_1_0.rst`), and `make handoff` in that checkout then built the
+hand-off views of both revisions (`doc/integration.rst`, Hand-off views).
 
 Signed off at the release:
 
 - Base revision, `callington_cov` at 7.23379 ns: `signoff run
-  signoff/callington_cov.toml --release` gives SIGNOFF PASS, 29 checks passed
+  signoff/callington_cov.toml --release` gives SIGNOFF PASS, 30 checks passed
   (setup +0.269 ns, hold +0.036 ns, power 150.48 mW).
 - ECO revision, `callington_cov_eco` at 6.94444 ns: `signoff run
-  signoff/callington_cov_eco.toml --release` gives SIGNOFF PASS, 30 checks
+  signoff/callington_cov_eco.toml --release` gives SIGNOFF PASS, 31 checks
   passed (setup +0.043 ns, hold +0.036 ns, power 156.74 mW, 0.03% of the
   base's instances added or moved).
 - Own checks on both: scan shift through all 8 chains and the four-state
@@ -202,19 +197,9 @@ Not met or not judged at the release:
   0.8 ns, in both revisions: `make check-targets` fails on it, and so `make
   signoff` ends with an error. Row `check_targets` of `signoff/pending`; cause
   and attempts under Open work.
-- The release run's folder has no locked limits beside it, so its lock check
-  compared nothing (N/A in both whole runs). A `--release` run of the same
-  base database in the project's working folder passed the lock check, with
-  SIGNOFF PASS and 30 checks passed.
 - A release of over 10,000 cells leaves out the kit's extra DRC rules and the
   density check; both passed in the whole runs without `--release` of the
   same databases (run17 repair3 and eco2 whole runs).
-- The release run is two commands, not one (see Open work): the flow and the
-  repair rounds came from a clean checkout of b127acd, and the rest from
-  3edf548 in the same build folder. The change between them is in the ECO
-  and repair rounds' make recipe only (the order of two flow steps), and the
-  databases equal those of the earlier stage-by-stage sign-off byte for
-  byte. Row `release` of `signoff/pending`.
 
 ## Tools
 

@@ -68,6 +68,7 @@ something have a record beside this table.
 | release (rel_base) | run17 repair3, the signed-off base, in the working folder | `signoff run signoff/callington_cov.toml --release -j 4`: SIGNOFF PASS, 30 passed (lock included) | +0.269 | 0 | +0.036 | - | 0 | 1,403,610 | `release_1_0.rst` |
 | release 1 | `make signoff SIGNOFF_ARGS=--release`, fresh clone of b127acd, empty build folder | flow, three repair rounds and ECO round 1 byte for byte as before; base whole run `--release`: SIGNOFF PASS, 29 passed; ECO branch stopped in round 1's GDS step (two flow steps raced under `-j 2`) | +0.269 | 0 | +0.036 | 0 | 0 | 1,403,610 | `release_1_0.rst` |
 | release 2 | the same command at 3edf548 in release 1's build folder (flow and repair rounds up to date) | base whole run `--release`: SIGNOFF PASS, 29 passed; ECO rounds as before; ECO whole run `--release`: SIGNOFF PASS, 30 passed | +0.269; +0.043 at 6.94 | 0 | +0.036 | - | 0 | 1,403,610; 1,403,820 | `release_1_0.rst` |
+| release 3 | `make signoff SIGNOFF_ARGS=--release`, fresh clone of 3edf548, empty build folder: the release run of Release 1.0 | flow, repair and ECO rounds byte for byte as before; base whole run `--release`: SIGNOFF PASS, 30 passed (lock included); ECO whole run `--release`: SIGNOFF PASS, 31 passed (lock and frozen included); own checks: scan shift and four-state pass, check_targets misses the spread (0.891 ns) | +0.269; +0.043 at 6.94 | 0 | +0.036 | 0 | 0 | 1,403,610; 1,403,820 | `release_1_0.rst` |
 | ci | landed RTL | global placement, early sign-off, floorplan check | - | - | - | - | - | - | `run2_pipelined_placement.rst` |
 
 `signoff.csv` holds the main figures of the whole sign-off runs without
