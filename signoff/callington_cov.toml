@@ -98,3 +98,12 @@ scheme = "other"
 from = ["core_rst_n", "hresetn"]
 modes = ["shift"]
 reason = "scan_mode bypasses the reset synchronizers so that the tester drives every reset pin, and holds the resets steady through shift"
+
+# release 1.1 budgets of the chip
+[[goal]]
+figure = "power_mw"
+max = 130.0
+
+[[goal]]
+figure = "cell_area_um2"
+max = 1300000

@@ -6,7 +6,7 @@ patience = 4
 
 # the routed database that the ECO starts from: base, or repair after the
 # routed repair stage; and the round to judge: eco, the last one, or ecoN for
-# the extraction that round N+1 reads
+# a round before it, whose whole run round N+1 reads its parasitics from
 [vars]
 start = "repair"
 round = "eco"
@@ -115,3 +115,8 @@ scheme = "other"
 from = ["core_rst_n", "hresetn"]
 modes = ["shift"]
 reason = "scan_mode bypasses the reset synchronizers so that the tester drives every reset pin, and holds the resets steady through shift"
+
+# release 1.1 budget of the chip
+[[goal]]
+figure = "power_mw"
+max = 136.0
