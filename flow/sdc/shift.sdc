@@ -10,11 +10,10 @@ create_clock -name hclk -period $shift_period [get_ports hclk]
 set_clock_uncertainty -setup 0.6 [get_clocks hclk]
 set_clock_uncertainty -hold 0.6 [get_clocks hclk]
 
-# scan shift
-# the reset synchronizers are bypassed so that the tester controls every reset pin
+# scan mode
+# scan_mode stays at 1 for the whole test, and the reset synchronizers are
+# bypassed so that the tester controls every reset pin
 set_case_analysis 1 [get_ports scan_mode]
-# every flop takes its scan input and every clock gate is open
-set_case_analysis 1 [get_ports scan_en]
 
 # drivers and loads
 set_driving_cell -lib_cell sg13g2_buf_8 -pin X [get_ports {core_clk hclk}]
@@ -55,6 +54,18 @@ set_input_delay {*}$outside -min 0.0 $ahb_inputs
 set_output_delay {*}$outside -max 10.0 $ahb_outputs
 set_output_delay {*}$outside -min 0.0 $ahb_outputs
 
+# scan enable
+# scan_en switches every flop and clock gate between shift and capture, so it
+# is left free under the shift port budget. Its tree reaches the registers of
+# both clocks and is timed from each.
+set scan_enable [get_ports scan_en]
+set outside [at_mean_arrival core_clk]
+set_input_delay {*}$outside -max 10.0 $scan_enable
+set_input_delay {*}$outside -min 0.0 $scan_enable
+set outside [at_mean_arrival hclk]
+set_input_delay {*}$outside -max 10.0 -add_delay $scan_enable
+set_input_delay {*}$outside -min 0.0 -add_delay $scan_enable
+
 # asynchronous resets
 # with the synchronizers bypassed each reset input reaches every flop of its
 # domain directly, and the tester holds it steady through shift, so it is
@@ -64,11 +75,11 @@ set_max_delay 20.0 -ignore_clock_latency -from [get_ports {core_rst_n hresetn}]
 set_false_path -hold -from [get_ports {core_rst_n hresetn}]
 
 # domain crossings
-# In shift every flop loads its scan input, and chains 0 to 6 hold only
-# core_clk flops while chain 7 holds only hclk flops, so no path between the
-# two clocks is captured in this mode. The paths are still bounded, to half the
-# shift period as the reset inputs are, so that none is left untimed; the
-# functional bound of one core period stands in the functional mode.
+# Chains 0 to 6 hold only core_clk flops and chain 7 only hclk flops, so no
+# shift path crosses between the two clocks. The functional crossings are live
+# in a capture cycle, and they are bounded to half the shift period as the
+# reset inputs are. The functional bound of one core period stands in the
+# functional mode.
 set_max_delay 20.0 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks hclk]
 set_max_delay 20.0 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks core_clk]
 # hold has no meaning between unrelated clocks, and the bounds above remain
