@@ -83,9 +83,11 @@ check-targets:
 # routed repair stage works on them. Then two branches run side by side: the
 # base's whole sign-off in both modes, with the own checks on its netlist and
 # database and the parasitics that sign-off extracted; and the ECO rounds at
-# 144 MHz from the repaired base, the ECO revision's whole sign-off with its
-# own configuration, and the same own checks on it. Every step runs, and any
-# failure fails the target at the end.
+# 144 MHz from the repaired base, each signed off whole with the ECO
+# configuration, then the ECO revision's whole sign-off and the same own checks
+# on it. Every step runs, and any failure fails the target at the end. Only
+# the verdict of the last ECO round counts there, since an earlier round may
+# leave timing to the next. The round table is printed last.
 SIGNOFF_OUT := build/signoff/callington_cov
 SIGNOFF_BASE_OUT := build/signoff/callington_cov_base
 ECO_CONFIG := signoff/callington_cov_eco.toml
@@ -94,7 +96,9 @@ SIGNOFF_ECO_OUT := build/signoff/callington_cov_eco
 # SIGNOFF_ARGS=--release judges both revisions by the release bars
 SIGNOFF_ARGS ?=
 
-.PHONY: own-checks signoff-base signoff-eco
+ROUND_TABLE := build/signoff/rounds.rst
+
+.PHONY: own-checks signoff-base signoff-eco round-table
 
 $(FLOW_RESULTS)/6_final.gds:
 	$(MAKE) final
@@ -106,6 +110,7 @@ signoff: $(FLOW_RESULTS)/6_final.gds
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) -D variant=base --only parasitics --out $(SIGNOFF_BASE_OUT) || status=1; \
 	$(MAKE) repair REPAIR_PARASITICS=$(SIGNOFF_BASE_OUT)/parasitics || status=1; \
 	$(MAKE) -k -j 2 --output-sync=line signoff-base signoff-eco || status=1; \
+	$(MAKE) round-table || status=1; \
 	exit $$status
 
 signoff-base:
@@ -128,6 +133,12 @@ signoff-eco:
 	exit $$status
 
 own-checks: scan-shift check-targets four-state
+
+# figures of every repair and ECO round from the reports of sign-off
+round-table:
+	$(PYTHON) scripts/round_table.py --signoff build/signoff --repair-rounds $(REPAIR_ROUNDS) --eco-rounds $(ECO_ROUNDS) > $(ROUND_TABLE).tmp
+	mv $(ROUND_TABLE).tmp $(ROUND_TABLE)
+	cat $(ROUND_TABLE)
 
 # surviving mutants that no test reaches, proved equal at their ports
 .PHONY: formal

@@ -114,30 +114,53 @@ repair: $(ECO_REPORTS)/repair$(REPAIR_ROUNDS)/6_eco_changes.rpt
 	cp $(addprefix $(ECO_RESULTS)/repair$(REPAIR_ROUNDS)/6_final.,odb gds v sdc spef) $(ECO_RESULTS)/repair/
 
 # ECO rounds at 144 MHz
-# Round 1 reads the parasitics that sign-off extracts from the repaired base,
-# and each later round sign-off's extraction of the round before it (the final
-# report's own extraction is one nominal corner: a second round on it on run15
-# started 0.2 ns above sign-off's slow corner and repaired 5 endpoints). A round
-# is done when its change report passes. The last round is copied to the
-# variant eco, which the ECO sign-off configuration reads.
+# Round 1 reads the parasitics that sign-off extracts from the repaired base.
+# Every later round reads those of the whole sign-off run of the round before
+# it, with the ECO configuration (the final report's own extraction is one
+# nominal corner: a second round on it on run15 started 0.2 ns above sign-off's
+# slow corner and repaired 5 endpoints). A round is done when its change report
+# passes. The last round is copied to the variant eco, which make signoff then
+# signs off whole as the ECO revision.
 ECO_SIGNOFF_HOME = $(FLOW_ROOT)/build/flow/results/ihp-sg13g2/callington_cov
-eco_extraction = $(FLOW_ROOT)/build/signoff/callington_cov_eco$(1)
+eco_signoff = $(FLOW_ROOT)/build/signoff/callington_cov_eco$(1)
 eco_start = $(if $(filter 1,$(1)),$(ECO_BASE_DB),$(ECO_RESULTS)/eco$(call eco_previous,$(1))/6_final.odb)
-eco_slow = $(if $(filter 1,$(1)),$(ECO_PARASITICS),$(call eco_extraction,$(call eco_previous,$(1)))/parasitics)/slow_1p08V_125C.spef
-eco_fast = $(if $(filter 1,$(1)),$(ECO_PARASITICS),$(call eco_extraction,$(call eco_previous,$(1)))/parasitics)/fast_1p32V_m40C.spef
+eco_slow = $(if $(filter 1,$(1)),$(ECO_PARASITICS),$(call eco_signoff,$(call eco_previous,$(1)))/parasitics)/slow_1p08V_125C.spef
+eco_fast = $(if $(filter 1,$(1)),$(ECO_PARASITICS),$(call eco_signoff,$(call eco_previous,$(1)))/parasitics)/fast_1p32V_m40C.spef
 # the base's extraction, unless other parasitics are given for round 1
 ECO_BASE_EXTRACT = $(if $(filter $(ECO_BASE_EXTRACTION)/parasitics,$(ECO_BASE_PARASITICS)),\
 	signoff run $(CONFIG) -j $(ECO_CORES) -D variant=repair --only parasitics --out $(ECO_BASE_EXTRACTION))
-eco_extract = signoff run $(ECO_CONFIG) -j $(ECO_CORES) --only parasitics --out $(call eco_extraction,$(1)) \
-	-D round=$(shell realpath -m --relative-to=$(ECO_SIGNOFF_HOME) $(ECO_RESULTS)/eco$(1))
+eco_round_name = $(shell realpath -m --relative-to=$(ECO_SIGNOFF_HOME) $(ECO_RESULTS)/eco$(1))
 
 define eco_round_rule
-$(ECO_REPORTS)/eco$(1)/6_eco_changes.rpt: $(if $(filter 1,$(1)),$(ECO_BASE_DB),$(ECO_REPORTS)/eco$(call eco_previous,$(1))/6_eco_changes.rpt)
-	$(if $(filter 1,$(1)),$$(ECO_BASE_EXTRACT),$$(call eco_extract,$(call eco_previous,$(1))))
+$(ECO_REPORTS)/eco$(1)/6_eco_changes.rpt: $(if $(filter 1,$(1)),$(ECO_BASE_DB),$(call eco_signoff,$(call eco_previous,$(1)))/report.json)
+	$(if $(filter 1,$(1)),$$(ECO_BASE_EXTRACT))
 	$$(call eco_round,eco$(1),$(call eco_start,$(1)),$(call eco_slow,$(1)),$(call eco_fast,$(1)),$(ECO_PERIOD),$(ECO_LIMIT_PCT),$(ECO_BASE_DB),placement,$(call round_cores,$(ECO_ROUND_CORES),$(1))) \
 		|| { mv $$@ $$@.failed; exit 1; }
 endef
 $(foreach round,$(shell seq 1 $(ECO_ROUNDS)),$(eval $(call eco_round_rule,$(round))))
+
+# whole sign-off of each round before the last
+# A round before the last may still miss timing. Its run ends in SIGNOFF FAIL
+# (exit 1), which stays in its report.json and stops nothing, while any other
+# error, or a run without the parasitics that the next round reads, stops the
+# rounds. --record is left out because every round's run carries the name of
+# the ECO revision, whose record is the last round's.
+ECO_ROUND_SIGNOFF_ARGS = $(filter-out --record,$(SIGNOFF_ARGS))
+
+define eco_signoff_rule
+$(call eco_signoff,$(1))/report.json: $(ECO_REPORTS)/eco$(1)/6_eco_changes.rpt
+	signoff run $$(ECO_CONFIG) -j $$(SIGNOFF_CORES) $$(ECO_ROUND_SIGNOFF_ARGS) -D round=$$(call eco_round_name,$(1)) \
+		--out $(call eco_signoff,$(1)); \
+	status=$$$$?; \
+	if [ $$$$status -gt 1 ] || ! test -s $$@ -a -s $(call eco_signoff,$(1))/parasitics/slow_1p08V_125C.spef \
+		-a -s $(call eco_signoff,$(1))/parasitics/fast_1p32V_m40C.spef; then \
+		echo "eco$(1): signoff ended with status $$$$status, or left no report or parasitics under $(call eco_signoff,$(1))"; \
+		if [ -e $$@ ]; then mv $$@ $$@.failed; fi; \
+		exit 1; \
+	fi; \
+	if [ $$$$status -eq 1 ]; then echo "eco$(1): SIGNOFF FAIL is kept in $$@, and the next round goes on"; fi
+endef
+$(foreach round,$(shell seq 1 $(call eco_previous,$(ECO_ROUNDS))),$(eval $(call eco_signoff_rule,$(round))))
 
 eco: $(ECO_REPORTS)/eco$(ECO_ROUNDS)/6_eco_changes.rpt
 	mkdir -p $(ECO_RESULTS)/eco
