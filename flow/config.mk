@@ -50,7 +50,6 @@ export SYNTH_HIERARCHICAL = 0
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/outline.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/scan_replace.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/scripts/macros.tcl
-export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/scripts/pins.tcl
 export MAKE_TRACKS = $(FLOW_DIR)/scripts/make_tracks.tcl
 export FASTROUTE_TCL = $(FLOW_DIR)/scripts/fastroute.tcl
 export TAPCELL_TCL = $(FLOW_DIR)/scripts/rows.tcl

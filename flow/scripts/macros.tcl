@@ -1,3 +1,6 @@
+# the pins come first, so that u_eig can be placed between them
+source $::env(FLOW_DIR)/scripts/pins.tcl
+
 proc find_sram {fragment} {
     set found {}
     foreach inst [[ord::get_db_block] getInsts] {
@@ -91,12 +94,24 @@ place_sram u_proj $east_x $proj_y MX
 add_blockage $east_x $column_top [expr {$east_x + $sram_width}] $proj_y
 
 # engine memory
-# u_eig lies on the north edge between the snapshot and covariance pins,
-# with its pins facing south into the engine logic.
+# u_eig lies on the north edge between the last snapshot pin and the first
+# covariance pin, with its pins facing south into the engine logic.
+proc pin_centres {pattern} {
+    set centres {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        if {[string match $pattern [$bterm getName]]} {
+            set box [$bterm getBBox]
+            lappend centres [expr {([$box xMin] + [$box xMax]) / 2.0 / [[ord::get_db_block] getDbUnitsPerMicron]}]
+        }
+    }
+    return $centres
+}
+set snapshot_east [tcl::mathfunc::max {*}[pin_centres snap_*]]
+set covariance_west [tcl::mathfunc::min {*}[pin_centres cov_*]]
 set eig_y [expr {$core_bottom + [snap [expr {$core_top - $sram_height - $core_bottom}] $row_height down]}]
-set eig_center [expr {(776.64 + 2219.04) / 2.0}]
+set eig_center [expr {($snapshot_east + $covariance_west) / 2.0}]
 set eig_x [expr {$core_left + round(($eig_center - $sram_width / 2.0 - $core_left) / $site_width) * $site_width}]
 place_sram u_eig $eig_x $eig_y R0
 
-puts [format "macros: channel %.2f um, pair pitch %.2f um, columns at %.2f and %.2f um, u_proj at %.2f um, u_eig at %.2f %.2f um" \
-    $channel $pair_pitch $west_x $east_x $proj_y $eig_x $eig_y]
+puts [format "macros: channel %.2f um, pair pitch %.2f um, columns at %.2f and %.2f um, u_proj at %.2f um, u_eig at %.2f %.2f um between pins at %.2f and %.2f um" \
+    $channel $pair_pitch $west_x $east_x $proj_y $eig_x $eig_y $snapshot_east $covariance_west]
