@@ -98,7 +98,7 @@ SIGNOFF_ARGS ?=
 
 ROUND_TABLE := build/signoff/rounds.rst
 
-.PHONY: own-checks signoff-base signoff-eco round-table
+.PHONY: own-checks signoff-base signoff-eco round-table breakdown
 
 $(FLOW_RESULTS)/6_final.gds:
 	$(MAKE) final
@@ -139,6 +139,11 @@ round-table:
 	$(PYTHON) scripts/round_table.py --signoff build/signoff --repair-rounds $(REPAIR_ROUNDS) --eco-rounds $(ECO_ROUNDS) > $(ROUND_TABLE).tmp
 	mv $(ROUND_TABLE).tmp $(ROUND_TABLE)
 	cat $(ROUND_TABLE)
+
+# power and area of the repaired base by cause, from its whole sign-off run
+breakdown:
+	$(PYTHON) scripts/power_breakdown.py $(FINAL_RESULTS)/6_final.odb $(SIGNOFF_OUT) \
+		--before $(FLOW_RESULTS)/6_final.v --out build/breakdown
 
 # surviving mutants that no test reaches, proved equal at their ports
 .PHONY: formal
