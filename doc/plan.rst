@@ -432,8 +432,52 @@ finished by script. Its targets at every corner are:
      - 0.5 to 1.0 ns early at the slow corner
      - read time and ``A_DIN`` hold (see above)
    * - clock-path slew
-     - the SDC's limit
-     - sign-off limit
+     - the SDC's limit, and at most 120 ps on placement estimates at the slow
+       corner
+     - sign-off limit, with room for extracted wires (below)
+
+The clock network is the largest consumer of power that the implementation
+controls. In release 1.0 every clock buffer was ``sg13g2_buf_16``, the one
+buffer that the tree builder characterized: 2,248 of them, with 51.9 mW of the
+150.5 mW on the bench workload and 7% of the cell area. Each level of the tree
+now gets the smallest buffer that drives its load, from this table of the
+slow-corner library (input slew 150 ps, delay and output slew in ns):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Load
+     - ``sg13g2_buf_4``
+     - ``sg13g2_buf_8``
+     - ``sg13g2_buf_16``
+   * - 40 fF
+     - 0.231, 0.090
+     - 0.181, 0.052
+     - 0.169, 0.041
+   * - 100 fF
+     - 0.307, 0.176
+     - 0.215, 0.087
+     - 0.186, 0.058
+   * - 200 fF
+     - 0.417, 0.330
+     - 0.272, 0.172
+     - 0.215, 0.087
+
+The input capacitance is 3.7 fF for ``sg13g2_buf_4``, 8.6 fF for
+``sg13g2_buf_8`` and 17.0 fF for ``sg13g2_buf_16``, and a register's clock pin
+takes 2.9 fF. A leaf drives at most eight registers within 60 um, the fanout
+limit of the library, which is 23 fF of pins and about 20 fF of wire at
+0.145 fF/um, so ``sg13g2_buf_4`` drives it with about 0.1 ns of slew. A
+branch buffer drives up to 200 um of wire, which is the spacing of the tree's
+repeaters, and one to eight buffer inputs, 35 to 100 fF, which needs
+``sg13g2_buf_8``. The trunk from the clock pin and the buffers in front of
+long branches keep ``sg13g2_buf_16``. Extraction has given up to twice the
+estimated capacitance on long nets, so each buffer is sized, from the
+registers up to the root, to the smallest of these three whose slowest load
+pin sees at most 120 ps at the slow corner on placement estimates. A leaf
+starts from ``sg13g2_buf_4`` and a buffer that drives buffers from
+``sg13g2_buf_8``. The tree builder gets the three sizes, ``sg13g2_buf_16`` as
+its root and ``sg13g2_buf_4`` for its leaves, and inserts no dummy loads.
 
 The library has one clock gate, of the smallest drive, so a gate must stand
 next to the first buffer of its own tree. Before the tree is built, every gate
@@ -450,8 +494,35 @@ Registers inside a channel are then given their own leaves. A leaf buffer
 whose registers all lie in one channel moves to the channel end nearer its
 driver, and registers more than 120 um from their driver are grouped by
 position, at most eight to a group and 60 um across, behind a buffer inside the
-channel. A clock net that still drives more than eight loads gets one more
-level, split by position.
+channel. These channel leaves hang on the net that drove the leaf they
+replace, so channel registers are no deeper in the tree than their
+neighbours, and a leaf left without loads is removed. A clock net that still
+drives more than eight loads gets one more level, split by position.
+
+The tree builder balances the tree behind each of the 49 clock gates on its
+own, so the gated branches reached their registers up to 0.9 ns apart on the
+candidate trees, while each branch held its own registers within 0.2 ns. A
+branch whose registers arrive more than 0.25 ns before the median arrival of
+all ``core_clk`` registers at the slow corner therefore gets buffers in series
+after its gate, one at a time, until its mean arrival is within 0.1 ns of the
+median. Delay is added only to whole branches in this way, never by a load
+that serves no register, and hold is then repaired on what spread remains.
+
+Tie cells
+~~~~~~~~~
+
+Every register of the library has a reset pin, so a register without a reset
+has its ``RESET_B`` tied high (8,267 pins), and the SRAMs' BIST, bit-mask and
+delay inputs are tied as well (1,964 pins).
+The floorplan gives each tied pin a tie cell of its own, 10,243 cells and
+74,000 um² in release 1.0. Once global placement has placed the loads, each
+kind of tie cell is shared by up to eight loads, the library's fanout limit,
+within a 40 um square: the loads are cut into strips 40 um high, and each
+strip from west to east into groups of at most eight and 40 um. The cell
+nearest a group's centre is kept and moved there, and the others are
+removed. Ties that drive a port keep their own cell. On the candidate
+placements this left 1,437 ``sg13g2_tiehi`` and 180 ``sg13g2_tielo`` for
+10,234 loads, 62,600 um² less.
 
 Test
 ----

@@ -72,13 +72,19 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/global_place_post.tcl
 # The fanout limit of 8 binds the tree too. CTS_ARGS replaces the separate
 # settings, so they are all given here, without the non-default rule whose
 # double spacing the global router had to strip again to relieve congestion.
+# The tree builder gets three buffer sizes, the largest at the root and the
+# smallest at the leaves, and adds no dummy loads. The post-tree hook then
+# sizes every clock buffer by its load and balances the gated branches.
 export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 60
 export CTS_BUF_DISTANCE = 200
+export CTS_BUF_LIST = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
                   -distance_between_buffers $(CTS_BUF_DISTANCE) \
                   -sink_clustering_size $(CTS_CLUSTER_SIZE) \
                   -sink_clustering_max_diameter $(CTS_CLUSTER_DIAMETER) \
+                  -buf_list {$(CTS_BUF_LIST)} -root_buf sg13g2_buf_16 \
+                  -sink_clustering_buffer sg13g2_buf_4 -dont_use_dummy_load \
                   -apply_ndr none
 export PRE_CTS_TCL = $(FLOW_DIR)/scripts/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1

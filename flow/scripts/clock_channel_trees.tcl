@@ -16,7 +16,7 @@ set channel_cluster_span 60.0
 set channel_repeat_distance 250.0
 set channel_near_distance 120.0
 set channel_end_gap 6.0
-set ::channel_buffer_master [[ord::get_db] findMaster sg13g2_buf_16]
+set ::channel_buffer_master [[ord::get_db] findMaster sg13g2_buf_4]
 
 proc channel_location {iterm} {
     return [[$iterm getInst] getLocation]
@@ -145,6 +145,21 @@ proc channel_leaf_to_end {net driver boxes gap} {
     return 1
 }
 
+# The net that drives a leaf buffer. Channel leaves hang on it beside the
+# leaf that they replace, so that channel registers sit no deeper in the tree
+# than the registers outside.
+proc channel_parent {driver} {
+    set inst [$driver getInst]
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+        return ""
+    }
+    set input [[$inst findITerm A] getNet]
+    if {$input eq "NULL"} {
+        return ""
+    }
+    return $input
+}
+
 set channel_nets {}
 foreach net [$block getNets] {
     if {[$net getSigType] eq "CLOCK" && ![$net isSpecial]} {
@@ -204,12 +219,13 @@ foreach net $channel_nets {
             set clusters [channel_split $loads $channel_fanout $span]
             lassign [centre $loads] centre_x centre_y
             set source $net
+            set parent [channel_parent $driver]
             set end_x [expr {$side eq "west" ? $x0 - $gap - [$::channel_buffer_master getWidth] : $x1 + $gap}]
             set end_y [expr {($y0 + $y1) / 2.0}]
             if {!$moved && abs($centre_x - $driver_x) + abs($centre_y - $driver_y) > $repeat
                 && abs($end_x - $driver_x) + abs($end_y - $driver_y) > $near} {
                 # one buffer at the nearer channel end drives this half
-                set end_input [channel_buffer "${tag}_end" $net {} $end_x $end_y]
+                set end_input [channel_buffer "${tag}_end" [expr {$parent ne "" ? $parent : $net}] {} $end_x $end_y]
                 set source [[[$end_input getInst] findITerm X] getNet]
                 incr channel_end_count
             }
@@ -217,6 +233,9 @@ foreach net $channel_nets {
                 && abs($centre_x - $driver_x) + abs($centre_y - $driver_y) <= $near} {
                 # the driver is close enough to drive them itself
                 continue
+            }
+            if {$source eq $net && $parent ne ""} {
+                set source $parent
             }
             set index 0
             foreach cluster $clusters {
@@ -229,7 +248,22 @@ foreach net $channel_nets {
         incr box_index
     }
 }
-puts "clock channels: $channel_moved_count leaf buffers moved to channel ends, $channel_cluster_count buffers for registers inside the channels, $channel_end_count at channel ends"
+
+# leaf buffers left without loads
+set channel_removed_count 0
+foreach net $channel_nets {
+    if {[llength [$net getITerms]] != 1 || [llength [$net getBTerms]] != 0} {
+        continue
+    }
+    set inst [[lindex [$net getITerms] 0] getInst]
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+        continue
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    incr channel_removed_count
+}
+puts "clock channels: $channel_moved_count leaf buffers moved to channel ends, $channel_cluster_count buffers for registers inside the channels, $channel_end_count at channel ends, $channel_removed_count emptied leaf buffers removed"
 if {$channel_cluster_count > 0} {
     global_connect
 }

@@ -5,7 +5,7 @@
 # gets one more level here: its loads are split by position into groups of
 # at most eight, each behind a buffer at the group's center.
 set clock_fanout_limit 8
-set clock_split_master [[ord::get_db] findMaster sg13g2_buf_16]
+set clock_split_master [[ord::get_db] findMaster sg13g2_buf_4]
 
 proc split_by_position {loads limit} {
     if {[llength $loads] <= $limit} {

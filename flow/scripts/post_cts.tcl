@@ -6,6 +6,9 @@ source $::env(FLOW_DIR)/scripts/clock_channel_trees.tcl
 # read again now that the tree exists, and timing is repaired only after that.
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC_FILE)
+estimate_parasitics -placement
+source $::env(FLOW_DIR)/scripts/clock_sizes.tcl
+source $::env(FLOW_DIR)/scripts/clock_balance.tcl
 source $::env(FLOW_DIR)/scripts/sram_clock.tcl
 source $::env(FLOW_DIR)/scripts/scan_ports.tcl
 estimate_parasitics -placement

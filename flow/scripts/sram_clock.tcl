@@ -8,25 +8,7 @@
 # down the branch, so a pin never leaves the clock gate that drove it.
 set sram_offset 0.75
 set tap_buffer_delay 0.2
-
-# latest rising arrival at a pin at the slow corner
-proc rise_arrival {pin} {
-    sta::worst_slack_cmd max
-    set latest ""
-    set paths [[lindex [$pin vertices] 0] path_iterator rise max]
-    while {[$paths has_next]} {
-        set path [$paths next]
-        if {![regexp {^\S+ slow } [$path tag]]} {
-            continue
-        }
-        set time [sta::time_sta_ui [$path arrival]]
-        if {$latest eq "" || $time > $latest} {
-            set latest $time
-        }
-    }
-    $paths finish
-    return $latest
-}
+source $::env(FLOW_DIR)/scripts/clock_arrival.tcl
 
 # buffered nets below a clock net, with the output pin that drives each
 proc branch_nets {net} {
