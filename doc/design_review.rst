@@ -394,3 +394,71 @@ requirements and the candidate runs before the full run was made.
      - low
      - Measure them on the full run.
      - run12 sign-off (``runs/run12_signoff.rst``)
+
+Review of release 1.0
+---------------------
+
+Release 1.0 (commit 3edf548) was reviewed with its release run before the
+power and area recovery of release 1.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The requirements ask that each ECO round be proved equivalent to the
+       frozen netlist and signed off again, but ``make signoff`` signed off
+       only the last round, and round 1 had only its own extraction.
+     - medium
+     - Every round before the last gets the ECO configuration's whole
+       sign-off (``-D round=ecoN``), and the next round reads that run's
+       parasitics. An earlier round's verdict is recorded as it is, and only
+       the last round's fails ``make signoff``. ``make round-table`` prints
+       each round's verdict and figures.
+     - open: the release run of release 1.1
+   * - R2
+     - ``scan_en`` and ``scan_mode`` were constants in both sign-off modes, so
+       the scan-enable tree to 9,220 scan flops and 49 clock gates, and the
+       change from shift to capture, were never timed.
+     - medium
+     - The shift mode leaves ``scan_en`` free under the shift port budget
+       (10 ns late and 0 ns early against the mean arrival of each clock,
+       since its tree reaches the registers of both) and holds only
+       ``scan_mode`` at 1, which is static for the whole test. Every SCE pin is
+       then timed for setup and hold at each corner.
+     - ``signoff run --only timing,clocks`` on both 1.0 revisions: least setup
+       from ``scan_en`` +3.265 ns (slow, timed from ``hclk`` into a
+       ``core_clk`` register under the bound between the clocks) and +23.19 ns
+       within ``core_clk``, least hold +0.099 ns (fast, an AHB register); the
+       same run with ``scan_en`` made late fails on all 9,269 endpoints
+   * - R3
+     - ``make signoff`` ends with an error while the ``core_clk`` arrival
+       spread misses 0.8 ns (0.891 ns in both revisions).
+     - medium
+     - The clock tree of release 1.1 balances the gated branches and keeps
+       channel registers at the depth of their neighbours (:doc:`plan`, Clock
+       tree). ``make signoff`` exits 0 only when both revisions pass and every
+       own check passes.
+     - open: the release run of release 1.1
+   * - R4
+     - ``flow/scripts/macros.tcl`` placed ``u_eig`` at the mid-point of two
+       typed coordinates (776.64 and 2,219.04 um).
+     - low
+     - The macro script places the pins first and centres ``u_eig`` between
+       the last snapshot pin and the first covariance pin by query.
+     - the floorplan rebuilt with the same SRAM, pin and blockage placement,
+       instance for instance; CI's ``make place`` and ``make check-floorplan``
+   * - R5
+     - The tree builder's 476 dummy loads (255 ``sg13g2_inv_1``, 52
+       ``sg13g2_buf_16`` among them) balanced branches by burning clock power.
+     - medium
+     - The tree builder adds no dummy loads (``-dont_use_dummy_load``). Gated
+       branches that arrive early get buffers in series after their gate, and
+       each clock buffer is sized by its load (:doc:`plan`, Clock tree).
+     - open: count of loads without a register behind them in the release
+       1.1 tree
