@@ -420,7 +420,8 @@ finished by script. Its targets at every corner are:
      - Reason
    * - ``core_clk`` arrival spread over all registers
      - at most 0.8 ns
-     - sign-off holds every register within 0.5 ns of the mean arrival, and
+     - sign-off holds the registers on port paths within 0.5 ns of the mean
+       arrival (3% of the period or 500 ps in a block with macros), and
        0.1 ns on each side is left for the change from estimated to extracted
        wires
    * - ``core_clk`` mean insertion delay
@@ -431,9 +432,9 @@ finished by script. Its targets at every corner are:
    * - SRAM clock pin against its own capture registers
      - 0.5 to 1.0 ns early at the slow corner
      - read time and ``A_DIN`` hold (see above)
-   * - clock-path slew
-     - the SDC's limit, and at most 120 ps on placement estimates at the slow
-       corner
+   * - clock-pin slew
+     - at most 150 ps at the typical corner, and at most 120 ps at the slow
+       corner on placement estimates for a buffer's load
      - sign-off limit, with room for extracted wires (below)
 
 The clock network is the largest consumer of power that the implementation
@@ -441,7 +442,8 @@ controls. In release 1.0 every clock buffer was ``sg13g2_buf_16``, the one
 buffer that the tree builder characterized: 2,248 of them, with 51.9 mW of the
 150.5 mW on the bench workload and 7% of the cell area. Each level of the tree
 now gets the smallest buffer that drives its load, from this table of the
-slow-corner library (input slew 150 ps, delay and output slew in ns):
+slow-corner library (input slew 150 ps; delay and the worse of the rising and
+falling output slew, in ns):
 
 .. list-table::
    :header-rows: 1
@@ -452,32 +454,39 @@ slow-corner library (input slew 150 ps, delay and output slew in ns):
      - ``sg13g2_buf_16``
    * - 40 fF
      - 0.231, 0.090
-     - 0.181, 0.052
+     - 0.181, 0.056
      - 0.169, 0.041
    * - 100 fF
      - 0.307, 0.176
-     - 0.215, 0.087
-     - 0.186, 0.058
+     - 0.215, 0.099
+     - 0.186, 0.064
    * - 200 fF
      - 0.417, 0.330
      - 0.272, 0.172
-     - 0.215, 0.087
+     - 0.215, 0.100
 
-The input capacitance is 3.7 fF for ``sg13g2_buf_4``, 8.6 fF for
-``sg13g2_buf_8`` and 17.0 fF for ``sg13g2_buf_16``, and a register's clock pin
-takes 2.9 fF. A leaf drives at most eight registers within 60 um, the fanout
-limit of the library, which is 23 fF of pins and about 20 fF of wire at
-0.145 fF/um, so ``sg13g2_buf_4`` drives it with about 0.1 ns of slew. A
-branch buffer drives up to 200 um of wire, which is the spacing of the tree's
-repeaters, and one to eight buffer inputs, 35 to 100 fF, which needs
-``sg13g2_buf_8``. The trunk from the clock pin and the buffers in front of
-long branches keep ``sg13g2_buf_16``. Extraction has given up to twice the
-estimated capacitance on long nets, so each buffer is sized, from the
-registers up to the root, to the smallest of these three whose slowest load
-pin sees at most 120 ps at the slow corner on placement estimates. A leaf
-starts from ``sg13g2_buf_4`` and a buffer that drives buffers from
-``sg13g2_buf_8``. The tree builder gets the three sizes, ``sg13g2_buf_16`` as
-its root and ``sg13g2_buf_4`` for its leaves, and inserts no dummy loads.
+At the slow corner the input capacitance is 3.5 fF for ``sg13g2_buf_4``,
+8.0 fF for ``sg13g2_buf_8`` and 15.9 fF for ``sg13g2_buf_16``, and a
+register's clock pin takes 2.7 fF. A leaf drives at most eight registers
+within 60 um, the fanout limit of the library, which is about 22 fF of pins
+and 20 fF of wire at 0.145 fF/um, so ``sg13g2_buf_4`` drives it with about
+0.1 ns of slew. A branch buffer drives up to 200 um of wire, the spacing of
+the tree's repeaters, and one to eight buffer inputs, 35 to 100 fF, which
+needs ``sg13g2_buf_8``. Extraction has given up to twice the estimated
+capacitance on long nets, so each buffer is sized, from the registers up to
+the root, to the smallest of the three that meets 120 ps at the slow corner
+on placement estimates: ``sg13g2_buf_4`` up to 60 fF, ``sg13g2_buf_8`` up to
+128 fF, and ``sg13g2_buf_16`` above. A leaf starts from ``sg13g2_buf_4`` and
+a buffer that drives buffers from ``sg13g2_buf_8``, so the trunk and the
+buffers in front of long branches come out as ``sg13g2_buf_16``. A leaf of
+``sg13g2_buf_4`` with twice its estimated wire still sees about 111 ps at the
+typical corner. Nets that are too long for ``sg13g2_buf_16`` (branches of up
+to 1.8 mm cross the SRAM columns) are left to the routed repair, which
+buffers every pin over its slew limit. The tree builder gets the three
+sizes, ``sg13g2_buf_16`` as its root and ``sg13g2_buf_4`` for its leaves, and
+inserts no dummy loads. The buffers are sized once the tree is finished and
+again after the SRAM taps are hung, with the taps and the balancing buffers
+below kept at the sizes that set their delays.
 
 The library has one clock gate, of the smallest drive, so a gate must stand
 next to the first buffer of its own tree. Before the tree is built, every gate
@@ -495,17 +504,20 @@ whose registers all lie in one channel moves to the channel end nearer its
 driver, and registers more than 120 um from their driver are grouped by
 position, at most eight to a group and 60 um across, behind a buffer inside the
 channel. These channel leaves hang on the net that drove the leaf they
-replace, so channel registers are no deeper in the tree than their
-neighbours, and a leaf left without loads is removed. A clock net that still
-drives more than eight loads gets one more level, split by position.
+replace where that net has room within the fanout limit, so channel registers
+are no deeper in the tree than their neighbours, and a leaf left without
+loads is removed. A clock net that still drives more than eight loads, before
+or after this step, gets one more level, split by position.
 
-The tree builder balances the tree behind each of the 49 clock gates on its
-own, so the gated branches reached their registers up to 0.9 ns apart on the
-candidate trees, while each branch held its own registers within 0.2 ns. A
-branch whose registers arrive more than 0.25 ns before the median arrival of
-all ``core_clk`` registers at the slow corner therefore gets buffers in series
-after its gate, one at a time, until its mean arrival is within 0.1 ns of the
-median. Delay is added only to whole branches in this way, never by a load
+The tree builder balances the tree behind each of the 45 ``core_clk`` clock
+gates on its own, so the gated branches reached their registers up to 0.9 ns
+apart on the candidate trees, while each branch held its own registers within
+0.3 ns. A branch whose registers arrive more than 0.25 ns before the median
+arrival of all ``core_clk`` registers at the slow corner therefore gets
+buffers in series after its gate until its mean arrival is within 0.1 ns of
+the median. Late branches are not sped up. On the trees that were built, the
+latest branches stood about 0.35 ns after the median, which the 0.8 ns target
+allows once the early ones are brought in. Delay is added only to whole branches in this way, never by a load
 that serves no register, and hold is then repaired on what spread remains.
 
 Tie cells
@@ -523,6 +535,18 @@ nearest a group's centre is kept and moved there, and the others are
 removed. Ties that drive a port keep their own cell. On the candidate
 placements this left 1,437 ``sg13g2_tiehi`` and 180 ``sg13g2_tielo`` for
 10,234 loads, 62,600 um² less.
+
+Budgets
+~~~~~~~
+
+Release 1.1 must reach 130 mW on the bench workload and 1,300,000 um² of
+standard cells. Sized buffers and no dummy loads take the clock network from
+51.9 mW to about 27 mW, and the base to about 126 mW, a margin of about
+4 mW, and the ECO revision to about 131 mW against 136 mW. Buffers
+(59,500 um²), dummy loads (5,900 um²) and tie cells (62,600 um²) take the area
+to about 1,276,000 um², a margin of about 24,000 um². These are estimates from
+release 1.0's per-instance power, and the hold and balancing buffers and the
+routed repair spend from them.
 
 Test
 ----

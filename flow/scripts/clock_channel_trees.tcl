@@ -146,8 +146,8 @@ proc channel_leaf_to_end {net driver boxes gap} {
 }
 
 # The net that drives a leaf buffer. Channel leaves hang on it beside the
-# leaf that they replace, so that channel registers sit no deeper in the tree
-# than the registers outside.
+# leaf that they replace, where it has room within the fanout limit, so that
+# channel registers sit no deeper in the tree than the registers outside.
 proc channel_parent {driver} {
     set inst [$driver getInst]
     if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
@@ -158,6 +158,20 @@ proc channel_parent {driver} {
         return ""
     }
     return $input
+}
+
+# whether a net can take COUNT more loads within the fanout limit
+proc channel_room {net count} {
+    if {$net eq ""} {
+        return 0
+    }
+    set loads 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            incr loads
+        }
+    }
+    return [expr {$loads + $count <= 8}]
 }
 
 set channel_nets {}
@@ -225,7 +239,7 @@ foreach net $channel_nets {
             if {!$moved && abs($centre_x - $driver_x) + abs($centre_y - $driver_y) > $repeat
                 && abs($end_x - $driver_x) + abs($end_y - $driver_y) > $near} {
                 # one buffer at the nearer channel end drives this half
-                set end_input [channel_buffer "${tag}_end" [expr {$parent ne "" ? $parent : $net}] {} $end_x $end_y]
+                set end_input [channel_buffer "${tag}_end" [expr {[channel_room $parent 1] ? $parent : $net}] {} $end_x $end_y]
                 set source [[[$end_input getInst] findITerm X] getNet]
                 incr channel_end_count
             }
@@ -234,7 +248,7 @@ foreach net $channel_nets {
                 # the driver is close enough to drive them itself
                 continue
             }
-            if {$source eq $net && $parent ne ""} {
+            if {$source eq $net && [channel_room $parent [llength $clusters]]} {
                 set source $parent
             }
             set index 0

@@ -7,9 +7,12 @@
 # that a buffer's load is known when it is sized. The load is the net's pin
 # capacitance and its wire capacitance on placement estimates, taken before
 # any change, because the timer drops a net's estimate once a cell on it is
-# replaced. The limits follow the slow-corner tables at 150 ps input slew.
+# replaced. The limits follow the worse of the rising and falling output slew
+# in the slow-corner tables at 150 ps input slew.
+# The SRAM clock taps and the balancing buffers keep the sizes that set their
+# delays.
 set ::clock_sizes {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
-set ::clock_size_limits {0.060 0.150 1e9}
+set ::clock_size_limits {0.060 0.128 1e9}
 
 proc clock_driver {iterm} {
     set net [$iterm getNet]
@@ -52,6 +55,9 @@ set depths [dict create]
 foreach size $::clock_sizes {
     foreach cell [get_cells -quiet -filter "ref_name == $size"] {
         set inst [sta::sta_to_db_inst $cell]
+        if {[string match sram_clock_* [$inst getName]] || [string match clkbuf_balance_* [$inst getName]]} {
+            continue
+        }
         set output [[$inst findITerm X] getNet]
         if {$output eq "NULL" || [$output getSigType] ne "CLOCK"} {
             continue

@@ -1,6 +1,7 @@
 source $::env(FLOW_DIR)/scripts/clock_gate_roots.tcl
 source $::env(FLOW_DIR)/scripts/clock_fanout.tcl
 source $::env(FLOW_DIR)/scripts/clock_channel_trees.tcl
+source $::env(FLOW_DIR)/scripts/clock_fanout.tcl
 
 # Port budgets count from the mean arrival of the built tree, so the SDC is
 # read again now that the tree exists, and timing is repaired only after that.
@@ -11,6 +12,10 @@ source $::env(FLOW_DIR)/scripts/clock_sizes.tcl
 source $::env(FLOW_DIR)/scripts/clock_balance.tcl
 source $::env(FLOW_DIR)/scripts/sram_clock.tcl
 source $::env(FLOW_DIR)/scripts/scan_ports.tcl
+
+# the SRAM taps load their branches, which are sized again
+estimate_parasitics -placement
+source $::env(FLOW_DIR)/scripts/clock_sizes.tcl
 estimate_parasitics -placement
 
 repair_timing_helper
