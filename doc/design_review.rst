@@ -462,3 +462,88 @@ power and area recovery of release 1.1.
        each clock buffer is sized by its load (:doc:`plan`, Clock tree).
      - open: count of loads without a register behind them in the release
        1.1 tree
+
+Review of the release 1.1 clock tree and tie cells
+--------------------------------------------------
+
+The sections Clock tree and Tie cells of :doc:`plan` were reviewed with the
+requirements before the release 1.1 tree was built into the flow. The
+reviewer resized release 1.0's tree by the plan's rules on its placement
+estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - Balancing delays only early gated branches. On release 1.0's tree,
+       resized, only lane 0's ``sum_high`` and ``high`` branches were more
+       than 0.25 ns early while sixteen lane branches (1,074 registers) were
+       0.20 to 0.44 ns late, so the rule took the spread from 0.995 to only
+       0.908 ns.
+     - high
+     - On the tree that the tree builder builds with three sizes, eleven
+       branches were early and the latest about 0.35 ns late, and the rule
+       gave 0.752 ns at the tree (run18, T4). Late branches are not sped up,
+       and the plan says so. The spread is measured again after extraction.
+     - ``runs/run18_clock_tree.rst``; open: ``make check-targets`` on the
+       release 1.1 databases
+   * - C2
+     - The buffers were sized before the SRAM taps were hung, so a tap net
+       of 1,397 um (264 fF) on an ``sg13g2_buf_8`` gave 367 ps.
+     - medium
+     - The buffers are sized again after the taps are hung, with the taps
+       and balancing buffers kept at the sizes that set their delays.
+     - ``flow/scripts/post_cts.tcl``; open: sign-off's clock-pin slew on the
+       release 1.1 databases
+   * - C3
+     - Channel leaves hung on the parent net broke the fanout limit of 8
+       (run18: ``clknet_7_25__leaf_core_clk_regs`` with 11 loads and a lane
+       net with 13), since the fanout split ran before the channel step.
+     - medium
+     - A channel leaf hangs on the parent only where it has room, and the
+       split runs again after the channel step.
+     - open: sign-off's electrical check on the release 1.1 databases
+   * - C4
+     - Sizing cannot reach 120 ps on the longest nets (56 buffers still
+       missed it as ``sg13g2_buf_16``, up to 491 ps), and "the SDC's limit"
+       named no limit, since the SDC sets none on clock paths.
+     - medium
+     - The plan names sign-off's limit (150 ps at the typical corner at the
+       clock pins) and leaves the longest nets to the routed repair, which
+       buffers every pin over its slew limit.
+     - open: sign-off's clocks check on the release 1.1 databases
+   * - C5
+     - The spread target's reason misstated sign-off, which holds only the
+       registers on port paths within 3% of the period or 500 ps of the mean
+       in a block with macros, chain ends among them (``scan_in[2]`` enters
+       at lane 0's early ``sum_high`` branch, 0.42 ns before the mean).
+     - medium
+     - The reason is corrected. The early branch is among those that the
+       balancing brings to the median.
+     - open: sign-off's clocks check (port skew) on the release 1.1
+       databases
+   * - C6
+     - The balancing rule read literally also covers the four ``hclk`` gates,
+       which would get about 17 buffers each.
+     - low
+     - The plan and the script take the 45 ``core_clk`` gates only.
+     - ``flow/scripts/clock_balance.tcl``
+   * - C7
+     - The buffer table took the falling slew in four entries and the
+       typical library's capacitances, so ``sg13g2_buf_8`` looked good to
+       about 139 fF, against 128 fF by the rising slew.
+     - low
+     - The table gives the worse of rise and fall, the capacitances are the
+       slow library's, and the limits are 60 and 128 fF.
+     - :doc:`plan`, Clock tree
+   * - C8
+     - The plan gave no power or area budget for release 1.1.
+     - low
+     - Budgets added, with margins of about 4 mW and 24,000 um².
+     - :doc:`plan`, Budgets
