@@ -14,6 +14,11 @@
 set ::clock_sizes {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set ::clock_size_limits {0.060 0.128 1e9}
 
+# Extraction gave a branch net 1.36 times its estimated wire at the median and
+# 1.65 times at the 90th percentile (run18, against 1.13 and 1.34 on leaves),
+# since branches run round the SRAM columns, so a branch's wire counts 1.7 times.
+set ::clock_branch_wire 1.7
+
 proc clock_driver {iterm} {
     set net [$iterm getNet]
     if {$net eq "NULL"} {
@@ -91,7 +96,8 @@ foreach depth [lsort -integer -decreasing [dict keys $depths]] {
         if {![clock_leaf $cell]} {
             set sizes [lrange $::clock_sizes 1 end]
         }
-        set load [expr {[dict get $wire [get_full_name $cell]] + [clock_net_capacitance $cell Pin]}]
+        set load [expr {[dict get $wire [get_full_name $cell]] * ([clock_leaf $cell] ? 1.0 : $::clock_branch_wire) \
+            + [clock_net_capacitance $cell Pin]}]
         set chosen [lindex $sizes end]
         foreach size $sizes {
             if {$load <= [lindex $::clock_size_limits [lsearch $::clock_sizes $size]]} {
