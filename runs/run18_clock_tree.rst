@@ -65,6 +65,13 @@ hold cells are those that the tree stage's repair inserted.
      - 2.83
      - 30.2
      - 1,258
+   * - T7
+     - T4, channel leaves on the parent only where it has room, sized again
+       after the SRAM taps, branch wire counted 1.7 times
+     - 0.677
+     - 2.80
+     - 31.7
+     - 999
 
 ``-balance_levels`` changed nothing on this netlist. Smaller leaves alone (X1)
 took a fifth of the clock power but widened the spread, because a leaf that
@@ -100,3 +107,43 @@ and 180 ``sg13g2_tielo`` for 1,410, with nine ties of constant outputs kept
 on their own. Groups of at most eight loads within a 40 um square were
 chosen over a 30 um square (2,922 ``sg13g2_tiehi``) and a 60 um square
 (1,191), since a larger square saves little area and lengthens the nets.
+
+Routed
+------
+
+run18 is T4's flow from the floorplan to GDS at eight threads. Its global
+route had no overflow (6.67 m of wire, against 6.53 m in run17), and the
+repair at global route inserted 4 hold buffers where run17's had inserted 488.
+``signoff run signoff/callington_cov.toml -D variant=base --only
+parasitics,placement,power`` on run18's unrepaired database gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0 (run17 after repair)
+     - run18, before repair
+   * - power on the bench workload
+     - 150.48 mW
+     - 122.87 mW
+   * - of which clock network
+     - 51.91 mW
+     - 24.81 mW
+   * - registers, SRAMs, combinational
+     - 43.64, 34.59, 20.34 mW
+     - 43.41, 34.60, 20.05 mW
+   * - standard-cell area
+     - 1,403,609 um²
+     - 1,264,982 um²
+
+Two faults of run18's tree showed on its extraction, and the flow was changed
+before the release run. ``make check-targets`` with sign-off's parasitics gave
+a spread of 1.343 ns (2.409 to 3.752 ns) and four SRAM offsets outside 0.5 to
+1.0 ns. The late registers sat behind branch buffers that had been sized as
+``sg13g2_buf_8`` on their placement estimate and drove up to 0.45 pF once
+routed (``clkbuf_3_1_0_core_clk_regs``, 0.345 ns of slew, 0.32 ns a stage).
+Across the tree, extraction gave a branch net 1.36 times its estimated wire at
+the median and 1.65 times at the 90th percentile, and a leaf 1.13 and 1.34
+times, so branch wire now counts 1.7 times in the sizing (T7). Two clock nets
+also had 11 and 13 loads, over the fanout limit, because channel leaves had
+been hung on parents without room.
