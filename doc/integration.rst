@@ -157,8 +157,13 @@ Test
 Eight scan chains: ``scan_in[k]`` to ``scan_out[k]``, chains 0 to 6 on
 ``core_clk`` and chain 7 on ``hclk``; chains 0 to 5 hold 1,302 registers each,
 chain 6 1,297 and chain 7 111 (``make scan-shift`` on the repaired base's
-netlist). In shift mode ``scan_mode`` and ``scan_en``
-are held at 1 and both clocks run at 25 MHz. In functional mode both must be 0.
+netlist). In shift mode ``scan_mode`` is held at 1 and both clocks run at
+25 MHz. ``scan_en`` switches between shift and capture within the shift port
+budget, 0 to 10 ns after a rising edge of each clock, and sign-off times its
+tree to every SCE pin in shift mode. The hold of the ``hclk``-timed copy of
+``scan_en`` at ``core_clk`` registers is cut with the other paths between the
+clocks, so ``scan_en`` must not change before ``core_clk``'s mean arrival at
+the registers. In functional mode both must be 0.
 The SRAMs are not in a chain, and their BIST ports are tied off inside the
 block.
 

@@ -21,7 +21,13 @@ projection), `units.rst`, `integration.rst` and `design_review.rst`.
 Release 1.0 is commit 3edf548 (see Release 1.0 below). Both revisions are
 signed off by the release run: one `make signoff SIGNOFF_ARGS=--release`
 from a clean checkout of 3edf548 with an empty build folder
-(`runs/release_1_0.rst`).
+(`runs/release_1_0.rst`). The figures in this section and in the targets
+table are release 1.0's.
+
+Main carries release 1.1 (see Release 1.1 below), which recovers power and
+area on the frozen RTL with a clock tree sized by load and shared tie cells.
+It is not signed off yet, and its sign-off goals on power and area fail on
+the release 1.0 databases by design.
 
 Base revision (138.24 MHz, 7.23379 ns): signed off. `signoff run signoff/callington_cov.toml --release` gives SIGNOFF PASS on run17's repaired database (variant `repair`, after three repair rounds): 30 checks pass in both modes (func, shift) at the slow, typical and fast corners, among them the lock, setup (+0.269 ns at the slow corner), hold (+0.036 ns), clocks, electrical, routing, antennas, LVS, DRC, IR drop, power (150.48 mW), gate-level simulation, the mutants and the record. Of the project's own checks, scan shift and the four-state simulation pass, and `make check-targets` misses one target of the plan, the clock arrival spread (0.891 ns against 0.8 ns; see Open work).
 
