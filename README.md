@@ -224,10 +224,11 @@ Verilog, KLayout and Python 3 with NumPy.
 | `make four-state` | Icarus simulation with the kit's cell and SRAM models: no control output unknown after reset |
 | `make place`, `make cts`, `make route`, `make final` | the flow stages in `build/flow` |
 | `make placed-timing` | setup at the slow corner on the placed database after a scratch repair, at 7.23 and 6.94 ns |
-| `make signoff` | the flow to GDS, the parasitics that `signoff` extracts from it and the routed repair stage; then side by side `signoff run signoff/callington_cov.toml` on the repaired database in both modes and corners with the own checks on its netlist and extracted parasitics, and the ECO rounds, `signoff run signoff/callington_cov_eco.toml` and the own checks on the ECO revision (about four hours here); `SIGNOFF_ARGS=--release` judges both by the release bars, `SIGNOFF_ARGS=--record` writes `runs/signoff.csv` |
+| `make signoff` | the flow to GDS, the parasitics that `signoff` extracts from it and the routed repair stage; then side by side `signoff run signoff/callington_cov.toml` on the repaired database in both modes and corners with the own checks on its netlist and extracted parasitics, and the ECO rounds, `signoff run signoff/callington_cov_eco.toml` and the own checks on the ECO revision (about four hours here); `SIGNOFF_ARGS=--release` judges both by the release bars, `SIGNOFF_ARGS=--record` writes `runs/signoff.csv`; it ends with the round table (`make round-table`, each repair and ECO round's verdict and figures from sign-off's reports) |
+| `make breakdown` | power and area of the repaired base by cause from its whole sign-off run (`runs/release_1_1_breakdown.rst`) |
 | `make scan-shift` | shifts a pattern through every scan chain of the final netlist (Verilator, cells from Liberty) |
 | `make repair` | the routed repair stage in three rounds (`REPAIR_ROUNDS`): design repair to half the slew limit, setup (to a margin of 0.25 ns) and hold repair at 7.23 ns with the changed nets estimated per corner as the extraction scales them, buffers for pins over or within 2 fF of a limit, clock fixes, incremental routing, antenna repair and fill, and the round's own figures on its extraction by corner; round 1 (`make repair1`, variant `repair1`) on the parasitics that `signoff` extracted from the base, rounds 2 and 3 (`repair2`, `repair3`) on those that it extracts from the round before; the last is copied to the variant `repair` |
-| `make eco` | the ECO rounds at 6.94444 ns (`ECO_ROUNDS`, default 2): round 1 from the repaired base on `signoff`'s extraction of it, each later one from the round before on `signoff`'s extraction of that, with the instances added or moved counted against the base (at most 4%); each repair and ECO round runs at the thread count that built the signed-off database (`REPAIR_ROUND_CORES` 7 7 8, `ECO_ROUND_CORES` 7 7), since detailed routing's result follows it |
+| `make eco` | the ECO rounds at 6.94444 ns (`ECO_ROUNDS`, default 2): round 1 from the repaired base on `signoff`'s extraction of it, each round before the last signed off whole with `signoff run signoff/callington_cov_eco.toml -D round=ecoN` and the next round started from that run's extraction, with the instances added or moved counted against the base (at most 4%); each repair and ECO round runs at the thread count that built the signed-off database (`REPAIR_ROUND_CORES` 7 7 8, `ECO_ROUND_CORES` 7 7), since detailed routing's result follows it |
 | `make handoff` | the hand-off views of both revisions under `build/handoff` (`doc/integration.rst`, Hand-off views); `make handoff-base` for the base alone |
 | `make formal` | the proofs that the surviving mutants change no port of their unit (SymbiYosys, z3), each also run once on a mutation that must fail |
 | `make check-targets` | the targets that `signoff` does not measure: utilization, the SRAM clock offset, clock skew and insertion delay at the port registers, clock slew at every corner |
