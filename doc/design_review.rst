@@ -460,8 +460,8 @@ power and area recovery of release 1.1.
      - The tree builder adds no dummy loads (``-dont_use_dummy_load``). Gated
        branches that arrive early get buffers in series after their gate, and
        each clock buffer is sized by its load (:doc:`plan`, Clock tree).
-     - open: count of loads without a register behind them in the release
-       1.1 tree
+     - release 1.1's first release run: no ``clkload`` cell in the repaired
+       base
 
 Review of the release 1.1 clock tree and tie cells
 --------------------------------------------------
@@ -491,16 +491,17 @@ estimates.
        branches were early and the latest about 0.35 ns late, and the rule
        gave 0.752 ns at the tree (run18, T4). Late branches are not sped up,
        and the plan says so. The spread is measured again after extraction.
-     - ``runs/run18_clock_tree.rst``; open: ``make check-targets`` on the
-       release 1.1 databases
+     - open: 0.677 ns at the tree (T7), but 1.374 ns on release 1.1's
+       repaired base after extraction, where the ungated tree arrives late
+       and the large gated trees early (``runs/release_1_1.rst``)
    * - C2
      - The buffers were sized before the SRAM taps were hung, so a tap net
        of 1,397 um (264 fF) on an ``sg13g2_buf_8`` gave 367 ps.
      - medium
      - The buffers are sized again after the taps are hung, with the taps
        and balancing buffers kept at the sizes that set their delays.
-     - ``flow/scripts/post_cts.tcl``; open: sign-off's clock-pin slew on the
-       release 1.1 databases
+     - release 1.1's first release run, base whole run: clock-pin slew 99 ps
+       at the typical corner against 150 ps
    * - C3
      - Channel leaves hung on the parent net broke the fanout limit of 8
        (run18: ``clknet_7_25__leaf_core_clk_regs`` with 11 loads and a lane
@@ -508,7 +509,8 @@ estimates.
      - medium
      - A channel leaf hangs on the parent only where it has room, and the
        split runs again after the channel step.
-     - open: sign-off's electrical check on the release 1.1 databases
+     - release 1.1's first release run, base whole run: ``electrical`` passes
+       19 of 19, fanout on the clock nets included
    * - C4
      - Sizing cannot reach 120 ps on the longest nets (56 buffers still
        missed it as ``sg13g2_buf_16``, up to 491 ps), and "the SDC's limit"
@@ -517,7 +519,8 @@ estimates.
      - The plan names sign-off's limit (150 ps at the typical corner at the
        clock pins) and leaves the longest nets to the routed repair, which
        buffers every pin over its slew limit.
-     - open: sign-off's clocks check on the release 1.1 databases
+     - release 1.1's first release run, base whole run: clock-pin slew 99 ps
+       at the typical corner
    * - C5
      - The spread target's reason misstated sign-off, which holds only the
        registers on port paths within 3% of the period or 500 ps of the mean
@@ -526,8 +529,9 @@ estimates.
      - medium
      - The reason is corrected. The early branch is among those that the
        balancing brings to the median.
-     - open: sign-off's clocks check (port skew) on the release 1.1
-       databases
+     - open: release 1.1's first release run fails the port skew at the slow
+       corner, 0.525 ns against 0.5 ns on 5 of 357 port registers of the late
+       ungated tree (``signoff/pending``)
    * - C6
      - The balancing rule read literally also covers the four ``hclk`` gates,
        which would get about 17 buffers each.

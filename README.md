@@ -127,25 +127,28 @@ projection sequencer 19% and the shared multiply-accumulate 13%.
 
 Open work:
 
-- The `core_clk` arrival spread over all registers, 0.891 ns at the slow
-  corner against the plan's 0.8 ns (`signoff/pending`, row `check_targets`).
-  It runs from 2.140 to 3.031 ns; on run17's first repair round the ends were
-  lane 0's `sum_high_clk` tree and the corner-turn capture registers on their
-  channel leaves, and the worst clock-path slew is still 390 ps at the input
-  of one channel leaf buffer (`clkbuf_channel_clknet_7_9__leaf_core_clk_regs_1_west_end`).
-  Three attempts missed it: the channel leaves and gate placement of run14
-  (0.845 ns), the registers moved onto near leaves and the gate buffers of
-  run17's repair (0.921 ns), and the three-round repair (0.891 ns). The plan
-  derives the target from sign-off's port skew, which passes in both whole
-  runs; a buffer that splits the branch net into that leaf is the next step,
-  and it moves the clock arrival of every register behind it.
-- The router reported 43 violations at the end of run17's first repair round
-  (the same `stage_data[167]` shorts over `u_ct3` against the macro's supply
-  stripes); the second and third rounds reported none, and sign-off's
-  routing, DRC and LVS pass on the third.
-- `make signoff` exits with an error while check_targets misses the clock
-  arrival spread; every other step of the release run passed.
-
+- Release 1.1 is not signed off. In its first release run
+  (`runs/release_1_1.rst`) the base's whole run fails `clocks` on the port
+  skew at the slow corner, 0.525 ns against 0.5 ns on 5 of 357 port registers
+  (`signoff/pending`), and `record`, because `runs/signoff.csv` still holds
+  release 1.0's figures and no whole run without `--release` has recorded
+  release 1.1's. The ECO branch of that run was still running at this
+  landing.
+- The `core_clk` arrival spread over all registers (`signoff/pending`, row
+  `check_targets`): 1.374 ns at the slow corner on release 1.1's repaired
+  base, against the plan's 0.8 ns and release 1.0's 0.891 ns. After
+  extraction the ungated tree (3,278 registers) arrives about 0.35 ns after
+  the median and the large gated trees about 0.2 ns before it, which the
+  balancing on placement estimates at the tree does not see (0.677 ns there).
+  Four attempts have missed the target: run14 (0.845 ns), run17's repair
+  (0.921 and 0.891 ns) and release 1.1's tree (1.374 ns). The next steps are
+  balancing on each repair round's extraction, where padding the early gated
+  branches brought the registers within 0.874 ns on the base before repair,
+  and fewer of the tree builder's delay buffers on the trunk of the ungated
+  tree.
+- `u_proj`'s clock stands 1.081 ns before its capture registers on release
+  1.1's repaired base, against at most 1.0 ns (`make check-targets`).
+- `make signoff` exits with an error while sign-off or an own check fails.
 Known weaknesses of the checks:
 
 - Mutant 100 (the bank's dump request held in its issued state) is killed by
@@ -206,6 +209,46 @@ Not met or not judged at the release:
 - A release of over 10,000 cells leaves out the kit's extra DRC rules and the
   density check; both passed in the whole runs without `--release` of the
   same databases (run17 repair3 and eco2 whole runs).
+
+## Release 1.1
+
+Release 1.1 recovers power and area on the frozen RTL and keeps release 1.0's
+outline, pins, pin order, SRAM placement and power grid. It is not released
+yet. Its changes:
+
+- Clock tree (`doc/plan.rst`, Clock tree; `runs/run18_clock_tree.rst`): the
+  tree builder gets `sg13g2_buf_4`, `sg13g2_buf_8` and `sg13g2_buf_16` and adds
+  no dummy loads; every clock buffer is sized by its load; channel leaves hang
+  beside the leaf they replace; gated branches that arrive early get buffers
+  in series after their gate.
+- Tie cells shared by up to eight loads within 40 um (`doc/plan.rst`, Tie
+  cells): 1,626 tie cells in place of 10,243.
+- Power and area are sign-off goals: 130 mW and 1,300,000 um² for the base,
+  136 mW for the ECO revision.
+- The shift mode times `scan_en`, every ECO round is signed off whole, and
+  `u_eig` is placed by query (`doc/design_review.rst`, R1 to R5).
+
+The breakdown that chose these fixes is `runs/release_1_1_breakdown.rst`.
+The first release run of release 1.1 (`runs/release_1_1.rst`, a fresh clone
+of b8ebb7c) was still running at this landing; its figures so far:
+
+| Figure | Release 1.0 (3edf548) | Release 1.1 target | Release 1.1, first release run (b8ebb7c) |
+|---|---|---|---|
+| power on the bench workload, base | 150.48 mW | at most 130 mW | 124.52 mW, goal passes |
+| of which clock network | 51.91 mW | - | 26.26 mW |
+| standard-cell area, base | 1,403,609 um² | at most 1,300,000 um² | 1,276,058 um², goal passes |
+| tie cells | 10,243 | shared | 1,626 |
+| clock-tree dummy loads | 476 | none without a reason | 0 |
+| hold delay cells, base | 1,910 | fewer, spread first | 1,854 |
+| `core_clk` arrival spread, slow | 0.891 ns | at most 0.8 ns | 1.374 ns, missed (see Open work) |
+| setup and hold, base, slow and fast | +0.269 / +0.036 ns | not negative | +0.256 / +0.036 ns |
+| base sign-off, `--release` | SIGNOFF PASS, 30 passed | SIGNOFF PASS | SIGNOFF FAIL, 28 passed: `clocks` (port skew 0.525 ns against 0.5 ns) and `record` (the record is release 1.0's) |
+| power, ECO revision at 6.94444 ns | 156.74 mW | at most 136 mW | ECO_POWER |
+| ECO sign-off and disturbance | SIGNOFF PASS, 31 passed; 0.03% | SIGNOFF PASS; at most 4% | ECO_STATE |
+
+The figures come from the release run's base whole run (`signoff run
+signoff/callington_cov.toml --release`, run by `make signoff`) and its own
+checks, on the variant `repair` after three repair rounds.
 
 ## Tools
 

@@ -69,6 +69,10 @@ something have a record beside this table.
 | release 1 | `make signoff SIGNOFF_ARGS=--release`, fresh clone of b127acd, empty build folder | flow, three repair rounds and ECO round 1 byte for byte as before; base whole run `--release`: SIGNOFF PASS, 29 passed; ECO branch stopped in round 1's GDS step (two flow steps raced under `-j 2`) | +0.269 | 0 | +0.036 | 0 | 0 | 1,403,610 | `release_1_0.rst` |
 | release 2 | the same command at 3edf548 in release 1's build folder (flow and repair rounds up to date) | base whole run `--release`: SIGNOFF PASS, 29 passed; ECO rounds as before; ECO whole run `--release`: SIGNOFF PASS, 30 passed | +0.269; +0.043 at 6.94 | 0 | +0.036 | - | 0 | 1,403,610; 1,403,820 | `release_1_0.rst` |
 | release 3 | `make signoff SIGNOFF_ARGS=--release`, fresh clone of 3edf548, empty build folder: the release run of Release 1.0 | flow, repair and ECO rounds byte for byte as before; base whole run `--release`: SIGNOFF PASS, 30 passed (lock included); ECO whole run `--release`: SIGNOFF PASS, 31 passed (lock and frozen included); own checks: scan shift and four-state pass, check_targets misses the spread (0.891 ns) | +0.269; +0.043 at 6.94 | 0 | +0.036 | 0 | 0 | 1,403,610; 1,403,820 | `release_1_0.rst` |
+| T1 to T7 | frozen RTL; trees sized by load, shared tie cells (candidates, 4 threads) | clock tree, repaired, placement estimates: T7 spread 0.677 ns, clock power estimate 31.7 mW, 999 hold buffers | - | - | - | - | - | - | `run18_clock_tree.rst` |
+| run18 | T4's flow from the floorplan, 8 threads | global route, repaired | +0.001 | - | - | 0 | - | - | `run18_clock_tree.rst` |
+| run18 | as above | GDS; `signoff run --only parasitics,placement,power` before repair: 122.87 mW, clock 24.81 mW; spread 1.343 ns on the extraction | - | - | - | 0 | - | 1,264,982 | `run18_clock_tree.rst` |
+| release 1.1, attempt 1 | `make signoff SIGNOFF_ARGS=--release`, fresh clone of b8ebb7c, empty build folder | repair rounds -0.186, +0.256, +0.256 ns; base whole run `--release`: SIGNOFF FAIL, 28 passed, `clocks` (port skew 0.525 ns) and `record` failed, goals pass (124.52 mW); own checks: scan shift and four-state pass, check_targets fails (spread 1.374 ns, `u_proj` 1.081 ns); ECO branch running at the landing | +0.256 | 0 | +0.036 | 0 | 0 | 1,276,058 | `release_1_1.rst` |
 | ci | landed RTL | global placement, early sign-off, floorplan check | - | - | - | - | - | - | `run2_pipelined_placement.rst` |
 
 `signoff.csv` holds the main figures of the whole sign-off runs without
