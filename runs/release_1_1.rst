@@ -101,6 +101,18 @@ folder, from 12:38 UTC.
   insertion delay (2.732 ns) and the other nine SRAM offsets (0.548 to
   0.897 ns) pass.
 
+- ECO round 1 at 6.94444 ns from the repaired base (15:28 to 16:04): setup
+  -0.033 ns at its start and +0.159 ns at its end on its own extraction, hold
+  +0.056 and +0.036 ns, 0.08% of the base's instances added or moved. Its
+  whole run ``signoff run signoff/callington_cov_eco.toml --release -D
+  round=eco1`` (16:04 to 16:23): SIGNOFF FAIL, 29 passed, with the same two
+  failures as the base (port skew 0.525 ns, and the record), and setup
+  +0.159 ns, hold +0.036 ns, frozen, equivalence and the goals passing (power
+  129.72 mW against at most 136 mW). As a round before the last, its verdict
+  is recorded and the next round goes on.
+- ECO round 2 and the ECO revision's whole run were still running when this
+  record was written.
+
 The spread is the tree's open fault. After extraction the ungated tree
 (3,278 registers behind ``clkbuf_regs_0_core_clk``) arrives 0.35 ns after the
 median of all registers at the slow corner (mean 3.017 ns on repair2, up to

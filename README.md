@@ -132,7 +132,8 @@ Open work:
   skew at the slow corner, 0.525 ns against 0.5 ns on 5 of 357 port registers
   (`signoff/pending`), and `record`, because `runs/signoff.csv` still holds
   release 1.0's figures and no whole run without `--release` has recorded
-  release 1.1's. The ECO branch of that run was still running at this
+  release 1.1's. ECO round 1's whole run fails the same two checks and
+  passes the rest (129.72 mW), and round 2 was still running at this
   landing.
 - The `core_clk` arrival spread over all registers (`signoff/pending`, row
   `check_targets`): 1.374 ns at the slow corner on release 1.1's repaired
@@ -175,6 +176,11 @@ Known weaknesses of the checks:
   still trip the bench's rule.
 - The four-state simulation asserts both resets together; a reset of one
   domain alone while the other runs is exercised only in the two-state bench.
+- The shift mode times `scan_en` against both clocks, and the hold of its
+  `hclk`-timed copy at `core_clk` registers falls under the cut between the
+  clocks, so that analysis holds only if `scan_en` changes no earlier than
+  `core_clk`'s mean arrival (`doc/integration.rst`, Test). Capture cycles
+  that pulse both clocks together are not hold-checked across the clocks.
 - No SRAM pin has an antenna diode of its own. The macro's LEF gives
   ANTENNAGATEAREA and ANTENNAPARTIALMETALAREA on every input pin (A_DIN,
   A_ADDR, A_CLK and the rest), so the nets into the SRAMs are in the antenna
@@ -243,12 +249,14 @@ of b8ebb7c) was still running at this landing; its figures so far:
 | `core_clk` arrival spread, slow | 0.891 ns | at most 0.8 ns | 1.374 ns, missed (see Open work) |
 | setup and hold, base, slow and fast | +0.269 / +0.036 ns | not negative | +0.256 / +0.036 ns |
 | base sign-off, `--release` | SIGNOFF PASS, 30 passed | SIGNOFF PASS | SIGNOFF FAIL, 28 passed: `clocks` (port skew 0.525 ns against 0.5 ns) and `record` (the record is release 1.0's) |
-| power, ECO revision at 6.94444 ns | 156.74 mW | at most 136 mW | ECO_POWER |
-| ECO sign-off and disturbance | SIGNOFF PASS, 31 passed; 0.03% | SIGNOFF PASS; at most 4% | ECO_STATE |
+| power, ECO revision at 6.94444 ns | 156.74 mW | at most 136 mW | 129.72 mW after ECO round 1, goal passes |
+| ECO sign-off and disturbance | SIGNOFF PASS, 31 passed; 0.03% | SIGNOFF PASS; at most 4% | round 1: SIGNOFF FAIL, 29 passed, the same `clocks` and `record` (setup +0.159 ns at 6.94 ns, hold +0.036 ns, frozen passes); 0.08%; round 2 still running at the landing |
 
 The figures come from the release run's base whole run (`signoff run
 signoff/callington_cov.toml --release`, run by `make signoff`) and its own
-checks, on the variant `repair` after three repair rounds.
+checks, on the variant `repair` after three repair rounds, and from its whole
+run of ECO round 1 (`signoff run signoff/callington_cov_eco.toml --release -D
+round=eco1`).
 
 ## Tools
 

@@ -72,7 +72,7 @@ something have a record beside this table.
 | T1 to T7 | frozen RTL; trees sized by load, shared tie cells (candidates, 4 threads) | clock tree, repaired, placement estimates: T7 spread 0.677 ns, clock power estimate 31.7 mW, 999 hold buffers | - | - | - | - | - | - | `run18_clock_tree.rst` |
 | run18 | T4's flow from the floorplan, 8 threads | global route, repaired | +0.001 | - | - | 0 | - | - | `run18_clock_tree.rst` |
 | run18 | as above | GDS; `signoff run --only parasitics,placement,power` before repair: 122.87 mW, clock 24.81 mW; spread 1.343 ns on the extraction | - | - | - | 0 | - | 1,264,982 | `run18_clock_tree.rst` |
-| release 1.1, attempt 1 | `make signoff SIGNOFF_ARGS=--release`, fresh clone of b8ebb7c, empty build folder | repair rounds -0.186, +0.256, +0.256 ns; base whole run `--release`: SIGNOFF FAIL, 28 passed, `clocks` (port skew 0.525 ns) and `record` failed, goals pass (124.52 mW); own checks: scan shift and four-state pass, check_targets fails (spread 1.374 ns, `u_proj` 1.081 ns); ECO branch running at the landing | +0.256 | 0 | +0.036 | 0 | 0 | 1,276,058 | `release_1_1.rst` |
+| release 1.1, attempt 1 | `make signoff SIGNOFF_ARGS=--release`, fresh clone of b8ebb7c, empty build folder | repair rounds -0.186, +0.256, +0.256 ns; base whole run `--release`: SIGNOFF FAIL, 28 passed, `clocks` (port skew 0.525 ns) and `record` failed, goals pass (124.52 mW); own checks: scan shift and four-state pass, check_targets fails (spread 1.374 ns, `u_proj` 1.081 ns); ECO round 1 +0.159 ns at 6.94 ns, 0.08%, its whole run `--release` SIGNOFF FAIL, 29 passed, the same two checks failed, 129.72 mW; round 2 running at the landing | +0.256 | 0 | +0.036 | 0 | 0 | 1,276,058 | `release_1_1.rst` |
 | ci | landed RTL | global placement, early sign-off, floorplan check | - | - | - | - | - | - | `run2_pipelined_placement.rst` |
 
 `signoff.csv` holds the main figures of the whole sign-off runs without
