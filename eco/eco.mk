@@ -60,7 +60,9 @@ eco_orfs = env TMPDIR=/tmp $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Mak
 # one round: variant, start database, slow and fast parasitics, period, limit,
 # the database that the changes are counted against, the estimate of the nets
 # that it changes (global_routing from the flow's database, placement from a
-# round's, see round.tcl), and its threads
+# round's, see round.tcl), its threads, and whether it balances the clock
+# arrivals on its extraction (1 in repair rounds, 0 in ECO rounds, which keep
+# the repaired base's tree; see clock_balance.tcl)
 # The round writes 6_1_fill.odb and its SDC into its own variant, and the stock
 # final report and GDS steps build 6_final.* from there. The flow's make runs
 # serially (-j 1) and the two steps as two calls: named together under a
@@ -69,7 +71,7 @@ eco_orfs = env TMPDIR=/tmp $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Mak
 # stopped there). An empty limit reports
 # the share of the base without holding the round to it.
 define eco_round
-	env ECO_START=$(2) ECO_SLOW_SPEF=$(3) ECO_FAST_SPEF=$(4) CORE_PERIOD=$(5) ECO_BASE=$(7) ECO_ESTIMATE=$(8) \
+	env ECO_START=$(2) ECO_SLOW_SPEF=$(3) ECO_FAST_SPEF=$(4) CORE_PERIOD=$(5) ECO_BASE=$(7) ECO_ESTIMATE=$(8) ECO_CLOCK_BALANCE=$(10) \
 		ECO_REPAIR_PASSES=$(ECO_REPAIR_PASSES) ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) \
 		ECO_ANTENNA_ROUNDS=$(ECO_ANTENNA_ROUNDS) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_CAP_MARGIN=$(ECO_CAP_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
 		$(call eco_orfs,$(9)) FLOW_VARIANT=$(1) run RUN_SCRIPT=$(ECO_SCRIPTS)/round.tcl RUN_LOG_NAME_STEM=6_0_eco_round
@@ -102,7 +104,7 @@ define repair_round_rule
 $(ECO_REPORTS)/repair$(1)/6_eco_changes.rpt: $(if $(filter 1,$(1)),$(REPAIR_DB),$(ECO_REPORTS)/repair$(call eco_previous,$(1))/6_eco_changes.rpt)
 	$(if $(filter 1,$(1)),,signoff run $(CONFIG) -j $(ECO_CORES) -D variant=repair$(call eco_previous,$(1)) --only parasitics \
 		--out $(call repair_extraction,$(call eco_previous,$(1))))
-	$$(call eco_round,repair$(1),$(call repair_start,$(1)),$(call repair_spef,$(1))/slow_1p08V_125C.spef,$(call repair_spef,$(1))/fast_1p32V_m40C.spef,$(REPAIR_PERIOD),,$(REPAIR_DB),$(call repair_estimate,$(1)),$(call round_cores,$(REPAIR_ROUND_CORES),$(1))) \
+	$$(call eco_round,repair$(1),$(call repair_start,$(1)),$(call repair_spef,$(1))/slow_1p08V_125C.spef,$(call repair_spef,$(1))/fast_1p32V_m40C.spef,$(REPAIR_PERIOD),,$(REPAIR_DB),$(call repair_estimate,$(1)),$(call round_cores,$(REPAIR_ROUND_CORES),$(1)),1) \
 		|| { mv $$@ $$@.failed; exit 1; }
 endef
 $(foreach round,$(shell seq 1 $(REPAIR_ROUNDS)),$(eval $(call repair_round_rule,$(round))))
@@ -134,7 +136,7 @@ eco_round_name = $(shell realpath -m --relative-to=$(ECO_SIGNOFF_HOME) $(ECO_RES
 define eco_round_rule
 $(ECO_REPORTS)/eco$(1)/6_eco_changes.rpt: $(if $(filter 1,$(1)),$(ECO_BASE_DB),$(call eco_signoff,$(call eco_previous,$(1)))/report.json)
 	$(if $(filter 1,$(1)),$$(ECO_BASE_EXTRACT))
-	$$(call eco_round,eco$(1),$(call eco_start,$(1)),$(call eco_slow,$(1)),$(call eco_fast,$(1)),$(ECO_PERIOD),$(ECO_LIMIT_PCT),$(ECO_BASE_DB),placement,$(call round_cores,$(ECO_ROUND_CORES),$(1))) \
+	$$(call eco_round,eco$(1),$(call eco_start,$(1)),$(call eco_slow,$(1)),$(call eco_fast,$(1)),$(ECO_PERIOD),$(ECO_LIMIT_PCT),$(ECO_BASE_DB),placement,$(call round_cores,$(ECO_ROUND_CORES),$(1)),0) \
 		|| { mv $$@ $$@.failed; exit 1; }
 endef
 $(foreach round,$(shell seq 1 $(ECO_ROUNDS)),$(eval $(call eco_round_rule,$(round))))

@@ -3,6 +3,7 @@ source [file join [file dirname [info script]] count_changes.tcl]
 source [file join [file dirname [info script]] limit_buffers.tcl]
 source [file join [file dirname [info script]] clock_sinks.tcl]
 source [file join [file dirname [info script]] gate_buffers.tcl]
+source [file join [file dirname [info script]] clock_balance.tcl]
 source [file join [file dirname [info script]] calibrate_rc.tcl]
 source $::env(SCRIPTS_DIR)/util.tcl
 
@@ -226,6 +227,15 @@ resize_step repair_design_helper
 # of them stopped the round in the detailed placer's legality query (SIGFPE in
 # Opendp::pointOffMacro) on run17.
 set gate_buffer_count [gate_buffers sg13g2_buf_16]
+# clock arrivals balanced on the round's extraction (see clock_balance.tcl), in
+# repair rounds only, also ahead of the timing repairs; an ECO round keeps the
+# repaired base's tree
+set balance_count 0
+if {$::env(ECO_CLOCK_BALANCE) == 1} {
+    set balance_count [clock_balance sg13g2_buf_4]
+} elseif {$::env(ECO_CLOCK_BALANCE) != 0} {
+    error "eco: ECO_CLOCK_BALANCE is 0 or 1, not $::env(ECO_CLOCK_BALANCE)"
+}
 set passes {}
 if {[info exists ::env(ECO_REPAIR_PASSES)] && $::env(ECO_REPAIR_PASSES) ne ""} {
     set passes [list -max_passes $::env(ECO_REPAIR_PASSES)]
@@ -470,6 +480,7 @@ lappend report "routing violations          [route_violations $::env(REPORTS_DIR
 lappend report "buffers for pins over a limit  $limit_count"
 lappend report "registers moved to a near clock leaf  $clock_sink_count"
 lappend report "buffers beside clock gates      $gate_buffer_count"
+lappend report "buffers to balance clock arrivals  $balance_count"
 lappend report "nets held on RSZ-0074       [llength $::held_nets] [join $::held_nets { }]"
 lappend report "instances held on ODB-0372  [llength $::held_insts] [join $::held_insts { }]"
 lappend report "antenna nets                [check_antennas]"

@@ -1,0 +1,199 @@
+# Clock arrivals balanced on the extraction
+#
+# The tree is balanced on placement estimates when it is built, but extraction
+# moves whole branches: on the release 1.1 base before repair, the registers of
+# the projection datapath and engine gates arrived 0.26 and 0.22 ns before the
+# median at the slow corner, and the ungated tree 0.28 ns after it, a spread of
+# 1.196 ns against the plan's 0.8 ns. Each round therefore reads the arrivals
+# of its own start and delays whatever arrives early: a clock gate whose
+# registers all arrive early gets buffers in series after it, and so does an
+# ungated leaf buffer. Arrivals are brought to within clock_balance_window of
+# the latest register, and no branch is delayed past the latest register that
+# it already has. A buffer in series adds about clock_balance_step at the slow
+# corner. First, every buffer on the clock path of a register within
+# clock_balance_late of the latest whose output slew exceeds clock_balance_slew
+# is sized up to sg13g2_buf_16, since extraction found branch nets that their
+# size cannot drive. The procedure returns the number of buffers added.
+
+set clock_balance_window 0.65
+set clock_balance_step 0.13
+set clock_balance_limit 6
+set clock_balance_late 0.25
+set clock_balance_slew 0.12
+source [file join [file dirname [info script]] .. flow scripts clock_arrival.tcl]
+
+# register clock pins of core_clk below a net, through buffers, with their arrivals
+proc balance_registers {net arrivals} {
+    set found {}
+    set pending [list $net]
+    while {[llength $pending]} {
+        set pending [lassign $pending current]
+        foreach iterm [$current getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+                set output [[$inst findITerm X] getNet]
+                if {$output ne "NULL"} {
+                    lappend pending $output
+                }
+                continue
+            }
+            set key "[$inst getName]/[[$iterm getMTerm] getName]"
+            if {[dict exists $arrivals $key]} {
+                lappend found [dict get $arrivals $key]
+            }
+        }
+    }
+    return $found
+}
+
+proc balance_insert {net count buffer_cell name} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        }
+    }
+    lassign [$driver getAvgXY] ok x y
+    if {!$ok} {
+        error "clock_balance: the driver of [$net getName] has no shape"
+    }
+    for {set index 0} {$index < $count} {incr index} {
+        set found [get_nets -quiet [$net getName]]
+        if {[llength $found] != 1} {
+            error "clock_balance: net [$net getName] not found by the timer"
+        }
+        insert_buffer -buffer_cell $buffer_cell -net $found \
+            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+            -buffer_name $name
+    }
+}
+
+proc clock_balance {buffer_cell} {
+    global clock_balance_window clock_balance_step clock_balance_limit clock_balance_late clock_balance_slew
+    set block [ord::get_db_block]
+
+    set arrivals [dict create]
+    set latest 0.0
+    foreach pin [all_registers -clock_pins -clock [get_clocks core_clk] -rise_clock [get_clocks core_clk]] {
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+        if {[[$inst getMaster] isBlock]} {
+            continue
+        }
+        set arrival [rise_arrival $pin]
+        dict set arrivals "[$inst getName]/[get_property $pin lib_pin_name]" $arrival
+        set latest [expr {max($latest, $arrival)}]
+    }
+
+    # late registers: every smaller buffer on their clock path whose output
+    # slew is over clock_balance_slew is sized up, and the arrivals read again
+    set resized 0
+    set seen [dict create]
+    dict for {key arrival} $arrivals {
+        if {$arrival < $latest - $clock_balance_late} {
+            continue
+        }
+        set pin [get_pins $key]
+        set net [[sta::sta_to_db_net [get_nets -of_objects $pin]] getName]
+        while {1} {
+            set driver [get_pins -quiet -of_objects [get_nets $net] -filter "direction == output"]
+            if {$driver eq ""} {
+                break
+            }
+            set cell [get_cells -of_objects $driver]
+            set master [get_property $cell ref_name]
+            if {![string match sg13g2_buf_* $master]} {
+                break
+            }
+            set name [get_full_name $cell]
+            if {![dict exists $seen $name]} {
+                dict set seen $name 1
+                if {$master ne "sg13g2_buf_16" && [get_property $driver slew_max_rise] > $clock_balance_slew} {
+                    replace_cell $cell sg13g2_buf_16
+                    incr resized
+                }
+            }
+            set net [[sta::sta_to_db_net [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == input"]]] getName]
+        }
+    }
+    if {$resized > 0} {
+        set latest 0.0
+        foreach key [dict keys $arrivals] {
+            set arrival [rise_arrival [get_pins $key]]
+            dict set arrivals $key $arrival
+            set latest [expr {max($latest, $arrival)}]
+        }
+    }
+    set floor [expr {$latest - $clock_balance_window}]
+
+    # branches: every core_clk gate, and every ungated leaf
+    set branches {}
+    foreach inst [$block getInsts] {
+        set master [[$inst getMaster] getName]
+        if {[string match sg13g2_*lgcp_* $master]} {
+            set net [[$inst findITerm GCLK] getNet]
+        } elseif {[string match sg13g2_buf_* $master]} {
+            set net [[$inst findITerm X] getNet]
+            if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+                continue
+            }
+            set gated 0
+            set leaf 1
+            foreach iterm [$net getITerms] {
+                if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+                    set leaf 0
+                }
+            }
+            if {!$leaf} {
+                continue
+            }
+            set upstream [[$inst findITerm A] getNet]
+            while {$upstream ne "NULL"} {
+                set source ""
+                foreach iterm [$upstream getITerms] {
+                    if {[$iterm isOutputSignal]} {
+                        set source [$iterm getInst]
+                    }
+                }
+                if {$source eq "" || ![string match sg13g2_buf_* [[$source getMaster] getName]]} {
+                    set gated [expr {$source ne "" && [string match sg13g2_*lgcp_* [[$source getMaster] getName]]}]
+                    break
+                }
+                set upstream [[$source findITerm A] getNet]
+            }
+            if {$gated} {
+                continue
+            }
+        } else {
+            continue
+        }
+        if {$net ne "NULL"} {
+            lappend branches [list $inst $net]
+        }
+    }
+
+    set added 0
+    foreach branch $branches {
+        lassign $branch inst net
+        set times [balance_registers $net $arrivals]
+        if {[llength $times] == 0} {
+            continue
+        }
+        set earliest [tcl::mathfunc::min {*}$times]
+        set last [tcl::mathfunc::max {*}$times]
+        set delay [expr {min($floor - $earliest, $latest - $last)}]
+        set count [expr {min($clock_balance_limit, int($delay / $clock_balance_step))}]
+        if {$count >= 1} {
+            balance_insert $net $count $buffer_cell clock_balance_
+            incr added $count
+            puts [format "clock_balance: %s, %d registers from %.3f to %.3f ns, %d buffers" \
+                [$inst getName] [llength $times] $earliest $last $count]
+        }
+    }
+    puts [format "clock_balance: latest register at %.3f ns, %d buffers added, %d buffers on late clock paths sized up" $latest $added $resized]
+    return $added
+}
