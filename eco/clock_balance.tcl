@@ -20,7 +20,37 @@ set clock_balance_step 0.13
 set clock_balance_limit 6
 set clock_balance_late 0.25
 set clock_balance_slew 0.12
-source [file join [file dirname [info script]] .. flow scripts clock_arrival.tcl]
+
+# latest rising arrival at a pin at the slow corner, as rise_arrival in
+# flow/scripts/clock_arrival.tcl, but without bringing the timing up to date
+# on every call: in a repair round after the design repair, each such update
+# rescanned the timer's endpoints, and a round's 9,109 register pins then took
+# many minutes where one update and 9,109 reads take seconds. balance_update
+# brings the timing up to date once, after the last change, before a batch of
+# reads.
+proc balance_update {} {
+    sta::worst_slack_cmd max
+}
+
+proc balance_arrival {pin} {
+    set latest ""
+    set paths [[lindex [$pin vertices] 0] path_iterator rise max]
+    while {[$paths has_next]} {
+        set path [$paths next]
+        if {![regexp {^\S+ slow } [$path tag]]} {
+            continue
+        }
+        set time [sta::time_sta_ui [$path arrival]]
+        if {$latest eq "" || $time > $latest} {
+            set latest $time
+        }
+    }
+    $paths finish
+    if {$latest eq ""} {
+        error "clock_balance: no slow-corner arrival at [get_full_name $pin]"
+    }
+    return $latest
+}
 
 # register clock pins of core_clk below a net, through buffers, with their arrivals
 proc balance_registers {net arrivals} {
@@ -79,12 +109,13 @@ proc clock_balance {buffer_cell} {
 
     set arrivals [dict create]
     set latest 0.0
+    balance_update
     foreach pin [all_registers -clock_pins -clock [get_clocks core_clk] -rise_clock [get_clocks core_clk]] {
         set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
         if {[[$inst getMaster] isBlock]} {
             continue
         }
-        set arrival [rise_arrival $pin]
+        set arrival [balance_arrival $pin]
         dict set arrivals "[$inst getName]/[get_property $pin lib_pin_name]" $arrival
         set latest [expr {max($latest, $arrival)}]
     }
@@ -121,9 +152,10 @@ proc clock_balance {buffer_cell} {
         }
     }
     if {$resized > 0} {
+        balance_update
         set latest 0.0
         foreach key [dict keys $arrivals] {
-            set arrival [rise_arrival [get_pins $key]]
+            set arrival [balance_arrival [get_pins $key]]
             dict set arrivals $key $arrival
             set latest [expr {max($latest, $arrival)}]
         }
