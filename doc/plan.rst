@@ -520,6 +520,25 @@ latest branches stood about 0.35 ns after the median, which the 0.8 ns target
 allows once the early ones are brought in. Delay is added only to whole branches in this way, never by a load
 that serves no register, and hold is then repaired on what spread remains.
 
+Placement estimates and extraction disagree branch by branch. On the first
+release run of release 1.1, sign-off's extraction of the base before repair
+put the projection datapath and engine gates 0.2 to 0.26 ns before the median
+and the ungated tree 0.28 ns after it: a spread of 1.196 ns that the balancing
+at the tree could not see, and after repair 1.374 ns with five port registers
+0.525 ns after the mean. Each repair round therefore balances once more on the
+extraction that it starts from (``eco/clock_balance.tcl``), ahead of its
+timing repairs. First, every buffer on the clock path of a register within
+0.25 ns of the latest whose output slew exceeds 120 ps at the slow corner
+becomes ``sg13g2_buf_16``. Then every clock gate, and every leaf of the
+ungated tree, whose registers arrive more than 0.65 ns before the latest
+register gets ``sg13g2_buf_4`` in series at its output, about 0.13 ns each
+and at most six, without any of its registers passing the latest one. The
+buffers in series drive the branch's whole net, so an SRAM tap below a gate
+moves with its capture registers. Last, an SRAM clock pin that arrives more
+than 0.95 ns before its own capture registers gets ``sg13g2_buf_4`` in series
+on its own tap net, toward the planned 0.75 ns; its capture registers are read
+after the branches have been delayed. ECO rounds keep the repaired base's tree.
+
 Tie cells
 ~~~~~~~~~
 

@@ -227,5 +227,67 @@ proc clock_balance {buffer_cell} {
         }
     }
     puts [format "clock_balance: latest register at %.3f ns, %d buffers added, %d buffers on late clock paths sized up" $latest $added $resized]
+    incr added [balance_srams $buffer_cell]
+    return $added
+}
+
+# SRAM clock pins against their own capture registers
+# Each SRAM clock pin is driven by a tap buffer of its own on a net of its own
+# (flow/scripts/sram_clock.tcl), aimed 0.75 ns before the mean arrival at the
+# SRAM's own capture registers; the plan allows 0.5 to 1.0 ns. Extraction
+# moves the tap and the registers apart: after the first release run's repair
+# of release 1.1, u_proj's pin stood 1.081 ns before its capture registers. A
+# pin more than clock_balance_sram_high before them gets buffers in series on
+# its own net, toward clock_balance_sram_offset. The capture registers are read
+# after the branches above have been delayed. A pin less than 0.5 ns before
+# them is reported only: a tap is never moved up the tree here.
+set clock_balance_sram_offset 0.75
+set clock_balance_sram_high 0.95
+
+proc balance_srams {buffer_cell} {
+    global clock_balance_step clock_balance_limit clock_balance_sram_offset clock_balance_sram_high
+    set block [ord::get_db_block]
+    set added 0
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        set name [$inst getName]
+        set clock_iterm [$inst findITerm A_CLK]
+        if {$clock_iterm eq "NULL" || [$clock_iterm getNet] eq "NULL"} {
+            error "clock_balance: $name has no clock net"
+        }
+        set net [$clock_iterm getNet]
+        if {[llength [$net getITerms]] != 2} {
+            puts "clock_balance: $name shares its clock net with [expr {[llength [$net getITerms]] - 2}] other pins, left as it is"
+            continue
+        }
+        set wrapper [regsub {\.u_macro$} $name {}]
+        set times {}
+        balance_update
+        foreach flop [get_cells -quiet "${wrapper}.rdata*"] {
+            set pin [get_pins -quiet "[get_full_name $flop]/CLK"]
+            if {$pin ne ""} {
+                lappend times [balance_arrival $pin]
+            }
+        }
+        if {[llength $times] == 0} {
+            error "clock_balance: no capture registers found beside $name"
+        }
+        set capture [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+        set early [expr {$capture - [balance_arrival [get_pins $name/A_CLK]]}]
+        if {$early <= $clock_balance_sram_high} {
+            if {$early < 0.5} {
+                puts [format "clock_balance: %s only %.3f ns before its capture registers" $name $early]
+            }
+            continue
+        }
+        set count [expr {min($clock_balance_limit, int(($early - $clock_balance_sram_offset) / $clock_balance_step + 0.5))}]
+        if {$count >= 1} {
+            balance_insert $net $count $buffer_cell clock_balance_sram_
+            incr added $count
+            puts [format "clock_balance: %s %.3f ns before its %d capture registers, %d buffers" $name $early [llength $times] $count]
+        }
+    }
     return $added
 }
