@@ -551,3 +551,90 @@ estimates.
      - low
      - Budgets added, with margins of about 4 mW and 24,000 um².
      - :doc:`plan`, Budgets
+
+Review of the balancing on extraction
+-------------------------------------
+
+The balancing that each repair round makes on its own extraction
+(:doc:`plan`, Clock tree; ``eco/clock_balance.tcl``) was reviewed with the
+requirements after its first round had run, from the code, the plan and the
+round's figures. Nothing was run for the review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The number of buffers is rounded down and the 0.13 ns step is not
+       measured after insertion, so a branch can stay up to 0.78 ns before
+       the latest register and the 0.8 ns spread is not met by construction.
+     - high
+     - open: round to the nearest step and time the branch again after each
+       buffer
+     - ``make check-targets`` on each round's extraction
+   * - E2
+     - Balancing only adds delay, and the mean insertion delay (at most
+       3.0 ns) is not watched while it pads.
+     - medium
+     - open: stop padding where the mean would pass 2.9 ns
+     - ``make check-targets``, insertion rows at every corner
+   * - E3
+     - The SDC takes each port's reference register from the arrivals before
+       balancing, so a round that pads repairs its port paths against a mean
+       that sign-off will not see.
+     - medium
+     - Each later round reads the SDC again on its own extraction, so only a
+       round that still pads is exposed. Reading the SDC again after the
+       balancing is open.
+     - the last round's balancing count in ``6_eco_round.rpt`` and sign-off's
+       port skew
+   * - E4
+     - A padded capture branch costs hold on every path from an unpadded
+       one, shift paths and SRAM inputs included, and the hold cells that
+       this takes cost power.
+     - medium
+     - The rounds repair hold on the padded tree, and sign-off judges it.
+     - sign-off hold at the slow and fast corners; the hold cell count in
+       the release record
+   * - E5
+     - On an ungated leaf of ``sg13g2_buf_8`` or ``sg13g2_buf_16``, the last
+       ``sg13g2_buf_4`` of a chain drives the leaf's whole net, with more
+       slew and delay than one step.
+     - medium
+     - open: put the chain ahead of the leaf's input instead
+     - sign-off's clock-pin slew at the typical corner
+   * - E6
+     - Some cases pass without an error: a net that drives both registers and
+       buffers is never padded, an SRAM clock net that also carries a diode
+       is left as it is, and an SRAM clock less than 0.5 ns before its
+       capture registers is only printed.
+     - low
+     - open: count the registers that no branch covers and stop on an SRAM
+       below 0.5 ns
+     - ``make check-targets`` fails on an SRAM offset outside 0.5 to 1.0 ns
+   * - E7
+     - Every buffer of a chain starts on the driver's pin, and legalization
+       decides where it goes. Its displacement is not reported.
+     - low
+     - open: report the displacement of each balancing buffer
+     - ``check_placement`` in the round
+   * - E8
+     - The plan said that ECO rounds keep the repaired base's tree, but they
+       still add gate buffers and move registers.
+     - low
+     - The plan says that ECO rounds do not balance.
+     - :doc:`plan`, Clock tree
+   * - E9
+     - The plan gave the padding threshold as 0.65 ns where the first buffer
+       comes at 0.78 ns, said that late branches are never sped up, gave the
+       port registers 300 ps in the timing budget against sign-off's 0.5 ns,
+       and did not say that the balancing reads the latest arrival while the
+       targets are judged on the midway one.
+     - low
+     - Each rule is stated once in :doc:`plan`, Clock tree and Timing budget.
+     - :doc:`plan`

@@ -515,7 +515,7 @@ apart on the candidate trees, while each branch held its own registers within
 0.3 ns. A branch whose registers arrive more than 0.25 ns before the median
 arrival of all ``core_clk`` registers at the slow corner therefore gets
 buffers in series after its gate until its mean arrival is within 0.1 ns of
-the median. Late branches are not sped up. On the trees that were built, the
+the median. Late branches are not sped up at the tree. On the trees that were built, the
 latest branches stood about 0.35 ns after the median, which the 0.8 ns target
 allows once the early ones are brought in. Delay is added only to whole branches in this way, never by a load
 that serves no register, and hold is then repaired on what spread remains.
@@ -530,14 +530,20 @@ extraction that it starts from (``eco/clock_balance.tcl``), ahead of its
 timing repairs. First, every buffer on the clock path of a register within
 0.25 ns of the latest whose output slew exceeds 120 ps at the slow corner
 becomes ``sg13g2_buf_16``. Then every clock gate, and every leaf of the
-ungated tree, whose registers arrive more than 0.65 ns before the latest
-register gets ``sg13g2_buf_4`` in series at its output, about 0.13 ns each
-and at most six, without any of its registers passing the latest one. The
+ungated tree, gets ``sg13g2_buf_4`` in series at its output, one for each
+whole step of 0.13 ns between its earliest register and a floor 0.65 ns
+before the latest register, at most six in a round, and never so many that
+its own latest register passes the latest one. A branch therefore gets its
+first buffer only when it starts 0.78 ns before the latest register. The
 buffers in series drive the branch's whole net, so an SRAM tap below a gate
 moves with its capture registers. Last, an SRAM clock pin that arrives more
 than 0.95 ns before its own capture registers gets ``sg13g2_buf_4`` in series
-on its own tap net, toward the planned 0.75 ns; its capture registers are read
-after the branches have been delayed. ECO rounds keep the repaired base's tree.
+on its own tap net, toward the planned 0.75 ns, and its capture registers
+are read after the branches have been delayed. These steps read the timer's
+latest arrival at the slow corner, while the targets above are judged on the
+midway of the earliest and latest arrival. ECO rounds do not balance, so
+their only changes to the tree are the gate buffers and register moves that
+every round makes.
 
 Tie cells
 ~~~~~~~~~
@@ -828,8 +834,8 @@ Timing budget
    * - snapshot input
      - 2.8 ns outside, staging registers under the pins
    * - covariance output
-     - 3.2 ns outside, registers at the pins, port registers within 300 ps of
-       the mean clock arrival
+     - 3.2 ns outside, registers at the pins, port registers within 0.5 ns
+       of the mean clock arrival (sign-off's bound in a block with macros)
    * - crossbar, products, accumulators
      - one register stage each
    * - AHB-Lite

@@ -1,19 +1,9 @@
-# Clock arrivals balanced on the extraction
-#
-# The tree is balanced on placement estimates when it is built, but extraction
-# moves whole branches: on the release 1.1 base before repair, the registers of
-# the projection datapath and engine gates arrived 0.26 and 0.22 ns before the
-# median at the slow corner, and the ungated tree 0.28 ns after it, a spread of
-# 1.196 ns against the plan's 0.8 ns. Each round therefore reads the arrivals
-# of its own start and delays whatever arrives early: a clock gate whose
-# registers all arrive early gets buffers in series after it, and so does an
-# ungated leaf buffer. Arrivals are brought to within clock_balance_window of
-# the latest register, and no branch is delayed past the latest register that
-# it already has. A buffer in series adds about clock_balance_step at the slow
-# corner. First, every buffer on the clock path of a register within
-# clock_balance_late of the latest whose output slew exceeds clock_balance_slew
-# is sized up to sg13g2_buf_16, since extraction found branch nets that their
-# size cannot drive. The procedure returns the number of buffers added.
+# The tree is balanced on placement estimates, but extraction moves whole
+# branches apart: on the release 1.1 base before repair, the projection
+# datapath and engine gates arrived 0.2 to 0.26 ns before the median at the
+# slow corner and the ungated tree 0.28 ns after it. Early branches are
+# therefore delayed here, on the round's own extraction, and buffers that
+# extraction found too small for their net are sized up on the latest paths.
 
 set clock_balance_window 0.65
 set clock_balance_step 0.13
