@@ -420,7 +420,10 @@ power and area recovery of release 1.1.
        parasitics. An earlier round's verdict is recorded as it is, and only
        the last round's fails ``make signoff``. ``make round-table`` prints
        each round's verdict and figures.
-     - open: the release run of release 1.1
+     - release 1.1's second release run: round 1 signed off whole with
+       ``-D round=eco1`` and again as the revision, round 2 as the revision of
+       the two-round run (both verdicts in ``runs/release_1_1.rst``); round 3,
+       run by hand, was stopped before its whole run
    * - R2
      - ``scan_en`` and ``scan_mode`` were constants in both sign-off modes, so
        the scan-enable tree to 9,220 scan flops and 49 clock gates, and the
@@ -444,7 +447,9 @@ power and area recovery of release 1.1.
        channel registers at the depth of their neighbours (:doc:`plan`, Clock
        tree). ``make signoff`` exits 0 only when both revisions pass and every
        own check passes.
-     - open: the release run of release 1.1
+     - open: in release 1.1's second release run the spread passes
+       (0.744 ns), and ``make signoff`` still exits 2 on the record and on
+       ``u_proj``'s SRAM clock (1.080 ns against 1.0 ns)
    * - R4
      - ``flow/scripts/macros.tcl`` placed ``u_eig`` at the mid-point of two
        typed coordinates (776.64 and 2,219.04 um).

@@ -113,10 +113,9 @@ the base revision, so its insertion delay (given with the views) is the same in
 the ECO revision. Each reset must be held low for at least 4 cycles of its own
 clock with both clocks running (see :doc:`interface`).
 
-Insertion delays of the repaired base (run17 with its three-round repair,
-``make check-targets`` on sign-off's extraction, from the clock port to the
-registers' clock pins; the release run rebuilt the database byte for byte and
-its own checks gave the same figures):
+Insertion delays of the repaired base of release 1.1 (the second release run
+of release 1.1, ``make check-targets`` on sign-off's extraction, from the clock
+port to the registers' clock pins):
 
 .. list-table::
    :header-rows: 1
@@ -125,14 +124,16 @@ its own checks gave the same figures):
      - Slow corner, mean (least to most)
      - Fast corner, mean (least to most)
    * - ``core_clk``
-     - 2.414 ns (2.140 to 3.031)
-     - 1.070 ns (0.944 to 1.354)
+     - 2.891 ns (2.674 to 3.418)
+     - 1.218 ns (1.091 to 1.435)
    * - ``hclk``
-     - 0.757 ns (0.733 to 0.777)
-     - 0.328 ns (0.317 to 0.338)
+     - 0.758 ns (0.734 to 0.771)
+     - 0.316 ns (0.307 to 0.323)
 
-The SRAM clock pins stand 0.590 to 0.932 ns before their own capture
-registers at the slow corner. The ECO revision may resize clock buffers, so
+Release 1.0 had 2.414 ns (2.140 to 3.031) for ``core_clk`` at the slow
+corner. The SRAM clock pins stand 0.527 to 0.899 ns before their own capture
+registers at the slow corner, except ``u_proj`` at 1.080 ns (see Known
+misses). The ECO revision may resize clock buffers, so
 its views carry its own figures.
 
 Power
@@ -145,11 +146,17 @@ block is the Metal1 rails joined straight to TopMetal1 straps (2.2 um wide,
 75.6 um pitch), and over each SRAM Metal5 straps across its Metal4 supply pins,
 joined to TopMetal1.
 
-Static drop of the repaired base in sign-off's IR check (run17 with its
-three-round repair, whole run, and the same in the release run), with every one of the 108 TopMetal1 pin
-shapes of a net taken as an ideal supply: worst 2.44 mV on ``VDD`` and 2.42 mV
-on ``VSS``, 0.20% of 1.2 V each, against 3% a rail. The chip's own drop down to
+Static drop of the repaired base of release 1.1 in sign-off's IR check (the
+base's whole run in its second release run), with every one of the 108
+TopMetal1 pin shapes of a net taken as an ideal supply: worst 2.28 mV on
+``VDD`` and 1.68 mV on ``VSS``, 0.19% and 0.14% of 1.2 V, against 3% a rail.
+The chip's own drop down to
 those straps adds to it.
+
+The base draws 124.72 mW on the bench workload at 138.24 MHz in the same run
+(clock network 26.50 mW, registers 43.40 mW, SRAMs 34.60 mW, combinational
+logic 20.23 mW, leakage 0.02 mW), from sign-off's power check on the typical
+corner.
 
 Test
 ----
@@ -170,14 +177,14 @@ block.
 Known misses
 ------------
 
-- Base revision: none in sign-off (SIGNOFF PASS, run17 after its three-round
-  repair, in the whole run and in the release run with ``--release``). The plan's own target for the ``core_clk`` arrival spread over all
-  registers is missed, 0.891 ns at the slow corner against 0.8 ns (409 ps at
-  the fast corner); sign-off's port skew, which that target protects, passes.
-  The clock-to-output arcs of the views include that spread.
-- ECO revision: none in sign-off (SIGNOFF PASS at 6.94444 ns, second ECO
-  round, in the whole run and in the release run with ``--release``); the same clock arrival spread, 0.891 ns. Its views are written from
-  the database of its second round.
+- Base revision: in the second release run of release 1.1, sign-off passed
+  every check but the project's record of figures, which still held release
+  1.0's. ``u_proj``'s SRAM clock stands 1.080 ns before its capture registers
+  against the plan's 1.0 ns; sign-off's timing of its read and write paths
+  passes.
+- ECO revision: the same, after one ECO round (setup +0.139 ns at
+  6.94444 ns), with ``u_proj`` at 1.078 ns. Its views are written from the
+  database of that round.
 - The SRAMs are black boxes to DRC and LVS (the kit's macro), and their BIST
   inputs are tied inactive inside the block.
 

@@ -14,14 +14,20 @@ REPAIR_ROUNDS ?= 3
 ECO_BASE ?= $(ECO_RESULTS)/repair/6_final.odb
 ECO_BASE_EXTRACTION := $(FLOW_ROOT)/build/signoff/callington_cov_repair
 ECO_BASE_PARASITICS ?= $(ECO_BASE_EXTRACTION)/parasitics
-ECO_ROUNDS ?= 2
+# One round: on release 1.1's second release run, round 1 met setup at
+# 6.94444 ns in its whole sign-off (+0.139 ns), and each later round made it
+# worse (-0.526 ns after round 2, -1.235 ns after round 3). The design repair
+# of a later round counts antenna diodes as fanout, and it buffered a net of
+# four loads and six diodes beside u_bank3 each time with one more
+# sg13g2_buf_1, which then drove 190 to 240 fF once routed.
+ECO_ROUNDS ?= 1
 ECO_CORES ?= $(FLOW_CORES)
 # threads of each round, in order: detailed routing's result follows the
 # thread count, and these are the counts that built the signed-off databases
-# (repair rounds at 7, 7 and 8, ECO rounds at 7 and 7). A round without an
+# (repair rounds at 7, 7 and 8, the ECO round at 7). A round without an
 # entry runs at ECO_CORES.
 REPAIR_ROUND_CORES ?= 7 7 8
-ECO_ROUND_CORES ?= 7 7
+ECO_ROUND_CORES ?= 7
 round_cores = $(or $(word $(2),$(1)),$(ECO_CORES))
 # empty for a full repair, small numbers for a short trial
 ECO_REPAIR_PASSES ?=

@@ -130,3 +130,143 @@ tree's own spread as the limit. The
 trunk to the ungated tree carries four of the tree builder's delay buffers
 (about 0.14 ns each) that it added to balance that tree against the clock
 gates' tree, and these now set the offset between the two.
+
+Attempt 2: clean checkout of eba482a
+------------------------------------
+
+Each repair round now balances the clock arrivals on the extraction that it
+starts from (:doc:`../doc/plan`, Clock tree; ``eco/clock_balance.tcl``). A
+fresh clone of eba482a with its build folder linked to an empty folder and
+an unmodified copy of the lock beside it ran ``make signoff
+SIGNOFF_ARGS=--release`` from 17:04 UTC.
+
+- Flow to GDS, 54 minutes (17:04 to 17:58). The flow is unchanged since
+  b8ebb7c, and its final database equals attempt 1's byte for byte.
+- Between repair rounds 1 and 2 the clone was fast-forwarded to c500f52,
+  whose only change makes the balancing bring the timing up to date once for
+  each batch of arrival reads instead of once for every read. The arrivals
+  read are the same. A separate run of round 2 with the old reads (below) had
+  not finished balancing after 13 minutes, because every update rescanned the
+  timer's endpoints once the design repair had changed the netlist. Round 1
+  ran with the old reads, and its database equals that of the separate run
+  byte for byte.
+- Repair rounds, 2 hours (17:58 to 19:58), with their own extraction by
+  corner at the end of each:
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Round
+       - Setup, slow (ns)
+       - Hold, slow and fast (ns)
+       - Balancing buffers
+       - Instances added or moved
+     * - start (the flow's base)
+       - -1.015
+       - -0.220, -0.070
+       - -
+       - -
+     * - repair1
+       - -0.273
+       - +0.070, -0.038
+       - 54 (2 buffers sized up)
+       - 1.33%
+     * - repair2
+       - +0.268
+       - +0.107, +0.018
+       - 9 (1 sized up)
+       - 1.47%
+     * - repair3
+       - +0.241
+       - +0.109, +0.054
+       - 1
+       - 1.49%
+
+  Round 1's setup repair started at -0.716 ns, after the design repair, the
+  gate buffers and the balancing. On sign-off's extraction of repair1 the spread was
+  0.832 ns (2.573 to 3.406 ns) and ``u_snap_stage.stage_data[209]``, the
+  latest port register of attempt 1, stood 0.26 ns after the mean.
+- Base whole run with ``--release`` on the variant ``repair`` (24 minutes,
+  to 20:26): SIGNOFF FAIL, 29 checks passed, ``record`` failed, because
+  ``runs/signoff.csv`` still holds release 1.0's figures (six of 17 items
+  past 2%: cell area, power, wire length, and the shift mode's timed and
+  excepted endpoints and exceptions). ``clocks`` passes: port skew 0.187 ns
+  at the slow corner in the functional mode (``stage_data[209]`` at 3.078 ns
+  against the mean of 2.891 ns), clock-pin slew 101.9 ps at typical. Setup
+  +0.241 ns, hold +0.053 ns, power 124.72 mW (clock network 26.50 mW),
+  1,275,037 um² of standard cells, IR drop 2.28 mV, goals 6 of 6, DRC, LVS,
+  gate-level simulation 24 of 24 and mutants pass.
+- Own checks on the repaired base: scan shift passes (5,344 steps),
+  four-state passes, and ``make check-targets`` fails on ``u_proj``'s clock
+  alone, 1.080 ns before its capture registers against at most 1.0 ns. The
+  spread passes for the first time, 0.744 ns (2.674 to 3.418 ns) against
+  0.8 ns, with a mean insertion delay of 2.891 ns; the other nine SRAM clocks
+  stand 0.527 to 0.899 ns before their capture registers.
+
+The repaired base has 1,730 hold delay cells (attempt 1: 1,854; release 1.0:
+1,910) and 64 balancing buffers, and 2,250 buffers on clock nets.
+
+- ECO round 1 at 6.94444 ns from the repaired base: setup -0.048 ns at its
+  start and +0.139 ns at its end on its own extraction, hold +0.109 and
+  +0.053 ns, 0.07% of the base's instances added or moved. Its whole run
+  ``signoff run signoff/callington_cov_eco.toml --release -D round=eco1``:
+  SIGNOFF FAIL, 30 checks passed, ``record`` alone failed. Setup +0.139 ns,
+  hold +0.053 ns, power 129.92 mW (clock network 27.60 mW) against at most
+  136 mW, port skew 0.188 ns, frozen (logic, ports, pins, pin order, outline,
+  TopMetal1) and equivalence pass.
+- ECO round 2 ended at -0.526 ns on its own extraction, and its whole run
+  (the revision's run of ``make signoff``) gave SIGNOFF FAIL, 29 passed,
+  failing ``slack`` (-0.526 ns on 3 endpoints, from
+  ``u_cov_bank.u_bank3.rdata[28]`` to ``u_cov_bank.g_bank[3].write_high_q[15]``)
+  and ``record``. ``make signoff`` ended with exit status 2 after 4 hours
+  21 minutes (17:04 to 21:25).
+
+  The path runs through a fanout tree beside ``u_bank3``. Its last net in
+  round 1 had four loads and six antenna diodes. The design repair of round
+  2 counts the diodes as fanout (10 against the limit of 8, which sign-off
+  counts without diodes), so it put another ``sg13g2_buf_1`` in front of all
+  ten loads, placed beside the tree on placement estimates, and routed it
+  drove 216 fF at 1.36 ns of slew. A third round, run by hand from round 2
+  on the extraction of round 2's whole run (``make signoff-eco
+  ECO_ROUNDS=3``), did the same once more and ended at -1.235 ns, so it was
+  stopped before its whole run.
+
+  ::
+
+      round eco2 at 6.94444 ns
+      start, read parasitics       setup    0.139 ns  hold    0.109 ns slow     0.053 ns fast
+      end, extraction by corner    setup   -0.526 ns  hold    0.109 ns slow     0.054 ns fast
+      round eco3 at 6.94444 ns
+      start, read parasitics       setup   -0.526 ns  hold    0.109 ns slow     0.054 ns fast
+      end, extraction by corner    setup   -1.235 ns  hold    0.110 ns slow     0.054 ns fast
+
+  The ECO revision is therefore round 1 alone (``ECO_ROUNDS`` 1 in
+  ``eco/eco.mk``), and ``make signoff-eco ECO_ROUNDS=1
+  SIGNOFF_ARGS=--release`` was run in the same build folder, which copied
+  round 1 to the variant ``eco`` and signed it off whole: SIGNOFF FAIL, 30
+  checks passed, ``record`` alone failed, with the figures of round 1's own
+  whole run above. Own checks on it: scan shift and four-state pass, and
+  ``make check-targets`` fails on ``u_proj`` alone (1.078 ns), with the
+  spread at 0.744 ns and the mean insertion delay at 2.890 ns.
+  The design repair's count of diodes is open.
+
+SRAM clock step (trial)
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``u_proj``'s SRAM and its capture registers both hang on the ungated tree,
+and the balancing moved neither. The balancing therefore also pads an SRAM
+clock that arrives more than 0.95 ns before its own capture registers, on its
+own tap net (commit 15f69d2). It was tried in a separate work folder that
+started from attempt 1's base (the same bytes as attempt 2's) and ran round 1
+as attempt 2 did, then rounds 2 and 3 with the SRAM step. Round 2 gave
+``u_proj`` three buffers (1.137 ns by the timer's latest arrivals). On the
+repaired result, ``signoff run --only parasitics,slack,clocks,electrical``
+passed every item (setup +0.268 ns, hold +0.051 ns, port skew 0.200 ns, clock
+slew 100.4 ps), and ``make check-targets`` passed every target: spread
+0.738 ns, mean insertion 2.889 ns, all ten SRAM clocks 0.517 to 0.898 ns
+before their capture registers (``u_proj`` 0.695 ns). A whole run of it
+without ``--release`` passed design, size, structure, equivalence, crossings,
+antennas, placement, bench, grid, electrical, parasitics, slack, corners and
+LVS before it was stopped to free memory for the release run, so its power,
+IR, DRC, gate-level simulation and mutants were not run. That work folder is
+not a clean checkout, since its round 1 ran without the SRAM step.

@@ -9,7 +9,7 @@ out with up to two interferer directions projected out. It is one flat block in
 IHP SG13G2 with ten 256x64 SRAMs, built for 138.24 MHz (base revision) and to
 be raised to 144 MHz by timing ECO on the routed base database.
 
-![routed layout of the signed-off base: run17 after its three repair rounds](doc/layout.png)
+![routed layout of the release 1.1 base: the second release run after its three repair rounds](doc/layout.png)
 
 The specification is in `doc/` (reStructuredText): `plan.rst` (size,
 floorplan, clocking, sizes and margins), `interface.rst` (ports, registers,
@@ -25,9 +25,12 @@ from a clean checkout of 3edf548 with an empty build folder
 table are release 1.0's.
 
 Main carries release 1.1 (see Release 1.1 below), which recovers power and
-area on the frozen RTL with a clock tree sized by load and shared tie cells.
-It is not signed off yet, and its sign-off goals on power and area fail on
-the release 1.0 databases by design.
+area on the frozen RTL with a clock tree sized by load, balanced again on
+each repair round's extraction, and shared tie cells. It is not signed off
+yet. In its second release run both revisions passed every sign-off check
+but the record, which still held release 1.0's figures; the ECO revision is
+one ECO round. Its sign-off goals on power and area fail on the release 1.0
+databases by design.
 
 Base revision (138.24 MHz, 7.23379 ns): signed off. `signoff run signoff/callington_cov.toml --release` gives SIGNOFF PASS on run17's repaired database (variant `repair`, after three repair rounds): 30 checks pass in both modes (func, shift) at the slow, typical and fast corners, among them the lock, setup (+0.269 ns at the slow corner), hold (+0.036 ns), clocks, electrical, routing, antennas, LVS, DRC, IR drop, power (150.48 mW), gate-level simulation, the mutants and the record. Of the project's own checks, scan shift and the four-state simulation pass, and `make check-targets` misses one target of the plan, the clock arrival spread (0.891 ns against 0.8 ns; see Open work).
 
@@ -127,29 +130,35 @@ projection sequencer 19% and the shared multiply-accumulate 13%.
 
 Open work:
 
-- Release 1.1 is not signed off. In its first release run
-  (`runs/release_1_1.rst`) the base's whole run fails `clocks` on the port
-  skew at the slow corner, 0.525 ns against 0.5 ns on 5 of 357 port registers
-  (`signoff/pending`), and `record`, because `runs/signoff.csv` still holds
-  release 1.0's figures and no whole run without `--release` has recorded
-  release 1.1's. ECO round 1's whole run fails the same two checks and
-  passes the rest (129.72 mW), and round 2 was still running at this
-  landing.
-- The `core_clk` arrival spread over all registers (`signoff/pending`, row
-  `check_targets`): 1.374 ns at the slow corner on release 1.1's repaired
-  base, against the plan's 0.8 ns and release 1.0's 0.891 ns. After
-  extraction the ungated tree (3,278 registers) arrives about 0.35 ns after
-  the median and the large gated trees about 0.2 ns before it, which the
-  balancing on placement estimates at the tree does not see (0.677 ns there).
-  Four attempts have missed the target: run14 (0.845 ns), run17's repair
-  (0.921 and 0.891 ns) and release 1.1's tree (1.374 ns). The next steps are
-  balancing on each repair round's extraction, where padding the early gated
-  branches brought the registers within 0.874 ns on the base before repair,
-  and fewer of the tree builder's delay buffers on the trunk of the ungated
-  tree.
-- `u_proj`'s clock stands 1.081 ns before its capture registers on release
-  1.1's repaired base, against at most 1.0 ns (`make check-targets`).
-- `make signoff` exits with an error while sign-off or an own check fails.
+- Release 1.1 is not signed off. Attempt 2 of its release run
+  (`runs/release_1_1.rst`) failed only `record` in both revisions' whole
+  runs, since `runs/signoff.csv` held release 1.0's figures. RECORD_STATUS
+  Main differs from attempt 2 by the SRAM clock step and by one ECO round in
+  place of two, so the release run of a clean checkout of main, with the
+  record committed, is still to be made.
+- A later ECO round's design repair counts antenna diodes as fanout and
+  buffered a net of four loads and six diodes once more in every round, which
+  cost 0.665 ns of setup in round 2 and 0.709 ns more in round 3. The ECO
+  revision is therefore one round; the repair's count is not fixed.
+- `u_proj`'s SRAM clock stood 1.080 ns before its capture registers in
+  attempt 2, against at most 1.0 ns (`make check-targets`, `signoff/pending`),
+  so `make signoff` ends with an error. The balancing's SRAM step (15f69d2)
+  brought it to 0.695 ns on a trial from the same base, with every other
+  target, setup, hold and the clocks check passing there. That step has not
+  been in a release run.
+- Open findings of the balancing's review (`doc/design_review.rst`, E1 to E7):
+  its counts round down, it does not watch the mean insertion delay, a round
+  that pads repairs its port paths against the arrivals before padding, and
+  a chain on an ungated leaf drives the whole leaf net.
+- Repair buffers and sizes that no longer serve setup, slew, capacitance or
+  hold are not taken back (7,615 `sg13g2_buf_1` in attempt 2's repaired
+  base, 7,612 in release 1.0's).
+- The targets table above is release 1.0's. `doc/integration.rst` gives
+  attempt 2's insertion delays, drop and power; `make handoff` built every
+  view of both revisions from attempt 2's databases (`cov_valid`
+  clock-to-output 3.35 ns slow and 1.39 ns fast at the base), and views of
+  the released 1.1 are still to be made.
+
 Known weaknesses of the checks:
 
 - Mutant 100 (the bank's dump request held in its issued state) is killed by
@@ -227,36 +236,49 @@ yet. Its changes:
   no dummy loads; every clock buffer is sized by its load; channel leaves hang
   beside the leaf they replace; gated branches that arrive early get buffers
   in series after their gate.
+- Each repair round balances the clock arrivals again on the extraction that
+  it starts from (`eco/clock_balance.tcl`): early gated branches and ungated
+  leaves get buffers in series, undersized buffers on the latest clock paths
+  are sized up, and an SRAM clock more than 0.95 ns before its capture
+  registers is delayed on its own tap. ECO rounds do not balance.
 - Tie cells shared by up to eight loads within 40 um (`doc/plan.rst`, Tie
   cells): 1,626 tie cells in place of 10,243.
 - Power and area are sign-off goals: 130 mW and 1,300,000 um² for the base,
   136 mW for the ECO revision.
 - The shift mode times `scan_en`, every ECO round is signed off whole, and
-  `u_eig` is placed by query (`doc/design_review.rst`, R1 to R5).
+  `u_eig` is placed by query (`doc/design_review.rst`, R1 to R5, and E1 to E9
+  for the balancing).
 
 The breakdown that chose these fixes is `runs/release_1_1_breakdown.rst`.
-The first release run of release 1.1 (`runs/release_1_1.rst`, a fresh clone
-of b8ebb7c) was still running at this landing; its figures so far:
+Release runs of 1.1 are recorded in `runs/release_1_1.rst`. Attempt 2 is a
+fresh clone of eba482a, fast-forwarded to c500f52 between the first and
+second repair rounds (a change in how the balancing reads arrivals, with the
+same arrivals read). The SRAM clock step (15f69d2) came after it and was run
+only as a trial from the same base.
 
-| Figure | Release 1.0 (3edf548) | Release 1.1 target | Release 1.1, first release run (b8ebb7c) |
+| Figure | Release 1.0 (3edf548) | Release 1.1 target | Release 1.1, attempt 2 (c500f52) |
 |---|---|---|---|
-| power on the bench workload, base | 150.48 mW | at most 130 mW | 124.52 mW, goal passes |
-| of which clock network | 51.91 mW | - | 26.26 mW |
-| standard-cell area, base | 1,403,609 um² | at most 1,300,000 um² | 1,276,058 um², goal passes |
+| power on the bench workload, base | 150.48 mW | at most 130 mW | 124.72 mW, goal passes |
+| of which clock network | 51.91 mW | - | 26.50 mW |
+| standard-cell area, base | 1,403,609 um² | at most 1,300,000 um² | 1,275,037 um², goal passes |
 | tie cells | 10,243 | shared | 1,626 |
 | clock-tree dummy loads | 476 | none without a reason | 0 |
-| hold delay cells, base | 1,910 | fewer, spread first | 1,854 |
-| `core_clk` arrival spread, slow | 0.891 ns | at most 0.8 ns | 1.374 ns, missed (see Open work) |
-| setup and hold, base, slow and fast | +0.269 / +0.036 ns | not negative | +0.256 / +0.036 ns |
-| base sign-off, `--release` | SIGNOFF PASS, 30 passed | SIGNOFF PASS | SIGNOFF FAIL, 28 passed: `clocks` (port skew 0.525 ns against 0.5 ns) and `record` (the record is release 1.0's) |
-| power, ECO revision at 6.94444 ns | 156.74 mW | at most 136 mW | 129.72 mW after ECO round 1, goal passes |
-| ECO sign-off and disturbance | SIGNOFF PASS, 31 passed; 0.03% | SIGNOFF PASS; at most 4% | round 1: SIGNOFF FAIL, 29 passed, the same `clocks` and `record` (setup +0.159 ns at 6.94 ns, hold +0.036 ns, frozen passes); 0.08%; round 2 still running at the landing |
+| hold delay cells, base | 1,910 | fewer, spread first | 1,730 |
+| `core_clk` arrival spread, slow | 0.891 ns | at most 0.8 ns | 0.744 ns, met |
+| SRAM clocks against their capture registers, slow | 0.590 to 0.932 ns | 0.5 to 1.0 ns | 0.527 to 0.899 ns, `u_proj` 1.080 ns missed (0.695 ns with the SRAM step, trial) |
+| port skew, slow, functional mode | pass | at most 0.5 ns | 0.187 ns |
+| setup and hold, base, slow and fast | +0.269 / +0.036 ns | not negative | +0.241 / +0.053 ns |
+| base sign-off, `--release` | SIGNOFF PASS, 30 passed | SIGNOFF PASS | SIGNOFF FAIL, 29 passed: `record` alone (the record is release 1.0's) |
+| power, ECO revision at 6.94444 ns | 156.74 mW | at most 136 mW | 129.92 mW, goal passes (clock network 27.60 mW) |
+| ECO sign-off and disturbance | SIGNOFF PASS, 31 passed; 0.03% | SIGNOFF PASS; at most 4% | SIGNOFF FAIL, 30 passed: `record` alone; setup +0.139 ns at 6.94 ns, hold +0.053 ns, frozen and equivalence pass; 0.07% in one round (rounds 2 and 3 lost setup, see `runs/release_1_1.rst`) |
 
-The figures come from the release run's base whole run (`signoff run
+The base figures come from attempt 2's base whole run (`signoff run
 signoff/callington_cov.toml --release`, run by `make signoff`) and its own
-checks, on the variant `repair` after three repair rounds, and from its whole
-run of ECO round 1 (`signoff run signoff/callington_cov_eco.toml --release -D
-round=eco1`).
+checks (`make check-targets`), on the variant `repair` after three repair
+rounds. The ECO figures come from the ECO revision's whole run (`signoff run
+signoff/callington_cov_eco.toml --release`) on ECO round 1, which `make
+signoff-eco ECO_ROUNDS=1` made after the run's second and third rounds had
+lost setup.
 
 ## Tools
 
@@ -279,7 +301,7 @@ Verilog, KLayout and Python 3 with NumPy.
 | `make breakdown` | power and area of the repaired base by cause from its whole sign-off run (`runs/release_1_1_breakdown.rst`) |
 | `make scan-shift` | shifts a pattern through every scan chain of the final netlist (Verilator, cells from Liberty) |
 | `make repair` | the routed repair stage in three rounds (`REPAIR_ROUNDS`): design repair to half the slew limit, setup (to a margin of 0.25 ns) and hold repair at 7.23 ns with the changed nets estimated per corner as the extraction scales them, buffers for pins over or within 2 fF of a limit, clock fixes, incremental routing, antenna repair and fill, and the round's own figures on its extraction by corner; round 1 (`make repair1`, variant `repair1`) on the parasitics that `signoff` extracted from the base, rounds 2 and 3 (`repair2`, `repair3`) on those that it extracts from the round before; the last is copied to the variant `repair` |
-| `make eco` | the ECO rounds at 6.94444 ns (`ECO_ROUNDS`, default 2): round 1 from the repaired base on `signoff`'s extraction of it, each round before the last signed off whole with `signoff run signoff/callington_cov_eco.toml -D round=ecoN` and the next round started from that run's extraction, with the instances added or moved counted against the base (at most 4%); each repair and ECO round runs at the thread count that built the signed-off database (`REPAIR_ROUND_CORES` 7 7 8, `ECO_ROUND_CORES` 7 7), since detailed routing's result follows it |
+| `make eco` | the ECO rounds at 6.94444 ns (`ECO_ROUNDS`, default 1; see `eco/eco.mk` for why one): round 1 from the repaired base on `signoff`'s extraction of it, each round before the last signed off whole with `signoff run signoff/callington_cov_eco.toml -D round=ecoN` and the next round started from that run's extraction, with the instances added or moved counted against the base (at most 4%); each repair and ECO round runs at the thread count that built the signed-off database (`REPAIR_ROUND_CORES` 7 7 8, `ECO_ROUND_CORES` 7), since detailed routing's result follows it |
 | `make handoff` | the hand-off views of both revisions under `build/handoff` (`doc/integration.rst`, Hand-off views); `make handoff-base` for the base alone |
 | `make formal` | the proofs that the surviving mutants change no port of their unit (SymbiYosys, z3), each also run once on a mutation that must fail |
 | `make check-targets` | the targets that `signoff` does not measure: utilization, the SRAM clock offset, clock skew and insertion delay at the port registers, clock slew at every corner |
