@@ -250,6 +250,38 @@ The repaired base has 1,730 hold delay cells (attempt 1: 1,854; release 1.0:
   spread at 0.744 ns and the mean insertion delay at 2.890 ns.
   The design repair's count of diodes is open.
 
+The round table that ``make round-table ECO_ROUNDS=1`` wrote at the end::
+
+    ==============  ==============  ================  =========  ==========  =======================================
+    round           verdict         setup, slow (ns)  hold (ns)  power (mW)  cells added / resized / moved / removed
+    ==============  ==============  ================  =========  ==========  =======================================
+    repair1         PARTIAL         not run           not run    not run     -
+    repair2         PARTIAL         not run           not run    not run     -
+    base (repair3)  FAIL (release)  +0.241            +0.053     124.72      -
+    eco1 (eco)      FAIL (release)  +0.139            +0.053     129.92      36 / 42 / 17 / 0
+    ==============  ==============  ================  =========  ==========  =======================================
+
+Record
+~~~~~~
+
+``runs/signoff.csv`` was written from attempt 2's databases in a second
+checkout of c500f52 that reads the same build folder. The base's whole run
+without ``--release`` (``signoff run signoff/callington_cov.toml -j 4
+--record``, 20:27 to 22:17) gave SIGNOFF PASS, 29 checks passed, with the
+extra DRC rules and density that a release run leaves out. The ECO
+revision's figures come from a run of every check but DRC (``signoff run
+signoff/callington_cov_eco.toml -j 4 --record --only`` with all the other
+groups), in which all 29 checks that ran passed; the release run's own ECO
+run had passed DRC on the same database. The whole run with the extra rules
+takes about 100 minutes and was left out for time.
+
+With the new record in that checkout's working tree, ``signoff run
+signoff/callington_cov.toml -j 6 --release`` and ``signoff run
+signoff/callington_cov_eco.toml -j 6 --release`` on attempt 2's databases
+(22:33 to 22:57) gave SIGNOFF PASS for both: 30 checks passed on the base and
+31 on the ECO revision. These runs are outside ``make signoff`` and not from a
+clean checkout of a commit, so they do not make a release.
+
 SRAM clock step (trial)
 ~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -132,7 +132,16 @@ Open work:
 
 - Release 1.1 is not signed off. Attempt 2 of its release run
   (`runs/release_1_1.rst`) failed only `record` in both revisions' whole
-  runs, since `runs/signoff.csv` held release 1.0's figures. RECORD_STATUS
+  runs, since `runs/signoff.csv` held release 1.0's figures. The record now holds
+  attempt 2's figures: the base's from a whole run without `--release`
+  (`signoff run signoff/callington_cov.toml -j 4 --record`, SIGNOFF PASS, 29
+  passed, the extra DRC rules included), the ECO revision's from a run of
+  every check but DRC (`signoff run signoff/callington_cov_eco.toml -j 4
+  --record --only ...`, all 29 run passed), since a whole run with the extra
+  DRC rules takes about 100 minutes. With that record, `signoff run
+  --release` on attempt 2's databases gives SIGNOFF PASS for both revisions
+  (base 30 passed, ECO revision 31 passed), outside `make signoff` and from a
+  checkout of c500f52 with the new record in its working tree.
   Main differs from attempt 2 by the SRAM clock step and by one ECO round in
   place of two, so the release run of a clean checkout of main, with the
   record committed, is still to be made.
@@ -268,9 +277,9 @@ only as a trial from the same base.
 | SRAM clocks against their capture registers, slow | 0.590 to 0.932 ns | 0.5 to 1.0 ns | 0.527 to 0.899 ns, `u_proj` 1.080 ns missed (0.695 ns with the SRAM step, trial) |
 | port skew, slow, functional mode | pass | at most 0.5 ns | 0.187 ns |
 | setup and hold, base, slow and fast | +0.269 / +0.036 ns | not negative | +0.241 / +0.053 ns |
-| base sign-off, `--release` | SIGNOFF PASS, 30 passed | SIGNOFF PASS | SIGNOFF FAIL, 29 passed: `record` alone (the record is release 1.0's) |
+| base sign-off, `--release` | SIGNOFF PASS, 30 passed | SIGNOFF PASS | SIGNOFF FAIL, 29 passed: `record` alone (the record was release 1.0's); SIGNOFF PASS, 30 passed, once recorded from these databases |
 | power, ECO revision at 6.94444 ns | 156.74 mW | at most 136 mW | 129.92 mW, goal passes (clock network 27.60 mW) |
-| ECO sign-off and disturbance | SIGNOFF PASS, 31 passed; 0.03% | SIGNOFF PASS; at most 4% | SIGNOFF FAIL, 30 passed: `record` alone; setup +0.139 ns at 6.94 ns, hold +0.053 ns, frozen and equivalence pass; 0.07% in one round (rounds 2 and 3 lost setup, see `runs/release_1_1.rst`) |
+| ECO sign-off and disturbance | SIGNOFF PASS, 31 passed; 0.03% | SIGNOFF PASS; at most 4% | SIGNOFF FAIL, 30 passed: `record` alone, and SIGNOFF PASS, 31 passed, once recorded; setup +0.139 ns at 6.94 ns, hold +0.053 ns, frozen and equivalence pass; 0.07% in one round (rounds 2 and 3 lost setup, see `runs/release_1_1.rst`) |
 
 The base figures come from attempt 2's base whole run (`signoff run
 signoff/callington_cov.toml --release`, run by `make signoff`) and its own
