@@ -29,7 +29,8 @@ area on the frozen RTL with a clock tree sized by load, balanced again on
 each repair round's extraction, and shared tie cells. It is not signed off
 yet. In its second release run both revisions passed every sign-off check
 but the record, which still held release 1.0's figures; the ECO revision is
-one ECO round. Its sign-off goals on power and area fail on the release 1.0
+one ECO round. With the record renewed from those databases, `signoff run
+--release` passes both revisions on them, outside a release run. Its sign-off goals on power and area fail on the release 1.0
 databases by design.
 
 Base revision (138.24 MHz, 7.23379 ns): signed off. `signoff run signoff/callington_cov.toml --release` gives SIGNOFF PASS on run17's repaired database (variant `repair`, after three repair rounds): 30 checks pass in both modes (func, shift) at the slow, typical and fast corners, among them the lock, setup (+0.269 ns at the slow corner), hold (+0.036 ns), clocks, electrical, routing, antennas, LVS, DRC, IR drop, power (150.48 mW), gate-level simulation, the mutants and the record. Of the project's own checks, scan shift and the four-state simulation pass, and `make check-targets` misses one target of the plan, the clock arrival spread (0.891 ns against 0.8 ns; see Open work).

@@ -75,6 +75,7 @@ something have a record beside this table.
 | release 1.1, attempt 1 | `make signoff SIGNOFF_ARGS=--release`, fresh clone of b8ebb7c, empty build folder | repair rounds -0.186, +0.256, +0.256 ns; base whole run `--release`: SIGNOFF FAIL, 28 passed, `clocks` (port skew 0.525 ns) and `record` failed, goals pass (124.52 mW); own checks: scan shift and four-state pass, check_targets fails (spread 1.374 ns, `u_proj` 1.081 ns); ECO round 1 +0.159 ns at 6.94 ns, 0.08%, its whole run `--release` SIGNOFF FAIL, 29 passed, the same two checks failed, 129.72 mW; round 2 running at the landing | +0.256 | 0 | +0.036 | 0 | 0 | 1,276,058 | `release_1_1.rst` |
 | release 1.1, attempt 2 | `make signoff SIGNOFF_ARGS=--release`, fresh clone of eba482a (c500f52 from repair round 2), empty build folder | repair rounds -0.273, +0.268, +0.241 ns with 64 balancing buffers; base whole run `--release`: SIGNOFF FAIL, 29 passed, `record` alone failed, port skew 0.187 ns, 124.72 mW; own checks: scan shift and four-state pass, check_targets fails on `u_proj` alone (1.080 ns), spread 0.744 ns; ECO round 1 +0.139 ns at 6.94 ns, rounds 2 and 3 -0.526 and -1.235 ns; the ECO revision as round 1 (`make signoff-eco ECO_ROUNDS=1`): SIGNOFF FAIL, 30 passed, `record` alone, 129.92 mW, 0.07% | +0.241 | 0 | +0.053 | 0 | 0 | 1,275,037 | `release_1_1.rst` |
 | SRAM step trial | attempt 1's base, round 1 as attempt 2, rounds 2 and 3 with the SRAM clock step (15f69d2), 7 threads | `signoff run --only parasitics,slack,clocks,electrical`: all pass, port skew 0.200 ns; check_targets passes every target (spread 0.738 ns, `u_proj` 0.695 ns); a whole run stopped after LVS to free memory | +0.268 | 0 | +0.051 | - | - | - | `release_1_1.rst` |
+| release 1.1 record | attempt 2's databases, checkout of c500f52 | base whole run `--record`: SIGNOFF PASS, 29 passed (extra DRC rules included); ECO `--record --only` all but DRC: 29 passed; then `--release` with the new record: SIGNOFF PASS on both (30 and 31 passed) | +0.241 | 0 | +0.053 | 0 | 0 | 1,275,037 | `release_1_1.rst` |
 | ci | landed RTL | global placement, early sign-off, floorplan check | - | - | - | - | - | - | `run2_pipelined_placement.rst` |
 
 `signoff.csv` holds the main figures of the whole sign-off runs without
