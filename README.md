@@ -149,7 +149,8 @@ Open work:
 - A later ECO round's design repair counts antenna diodes as fanout and
   buffered a net of four loads and six diodes once more in every round, which
   cost 0.665 ns of setup in round 2 and 0.709 ns more in round 3. The ECO
-  revision is therefore one round; the repair's count is not fixed.
+  revision is therefore one round; the repair's count is not fixed, and
+  repair rounds 2 and 3 of the base run the same design repair.
 - `u_proj`'s SRAM clock stood 1.080 ns before its capture registers in
   attempt 2, against at most 1.0 ns (`make check-targets`, `signoff/pending`),
   so `make signoff` ends with an error. The balancing's SRAM step (15f69d2)
