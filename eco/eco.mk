@@ -21,6 +21,12 @@ ECO_BASE_PARASITICS ?= $(ECO_BASE_EXTRACTION)/parasitics
 # four loads and six diodes beside u_bank3 each time with one more
 # sg13g2_buf_1, which then drove 190 to 240 fF once routed.
 ECO_ROUNDS ?= 1
+# 1 holds nets that exceed the fanout limit only by their antenna diodes
+# while a round's design repair runs (round.tcl). Off in the released flow; a
+# trial of ECO round 2 from release 1.1's second release run ended at
+# +0.151 ns with it on its own extraction (sign-off's slack check on it:
+# +0.152 ns setup, +0.053 ns hold), against -0.526 ns without.
+ECO_DIODE_HOLD ?= 0
 ECO_CORES ?= $(FLOW_CORES)
 # threads of each round, in order: detailed routing's result follows the
 # thread count, and these are the counts that built the signed-off databases
@@ -77,7 +83,7 @@ eco_orfs = env TMPDIR=/tmp $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Mak
 # stopped there). An empty limit reports
 # the share of the base without holding the round to it.
 define eco_round
-	env ECO_START=$(2) ECO_SLOW_SPEF=$(3) ECO_FAST_SPEF=$(4) CORE_PERIOD=$(5) ECO_BASE=$(7) ECO_ESTIMATE=$(8) ECO_CLOCK_BALANCE=$(10) \
+	env ECO_START=$(2) ECO_SLOW_SPEF=$(3) ECO_FAST_SPEF=$(4) CORE_PERIOD=$(5) ECO_BASE=$(7) ECO_ESTIMATE=$(8) ECO_CLOCK_BALANCE=$(10) ECO_DIODE_HOLD=$(ECO_DIODE_HOLD) \
 		ECO_REPAIR_PASSES=$(ECO_REPAIR_PASSES) ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) \
 		ECO_ANTENNA_ROUNDS=$(ECO_ANTENNA_ROUNDS) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_CAP_MARGIN=$(ECO_CAP_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
 		$(call eco_orfs,$(9)) FLOW_VARIANT=$(1) run RUN_SCRIPT=$(ECO_SCRIPTS)/round.tcl RUN_LOG_NAME_STEM=6_0_eco_round

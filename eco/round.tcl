@@ -219,7 +219,45 @@ proc resize_step {args} {
     error "eco: [lindex $args 0] stopped 40 times on RSZ-0074 or ODB-0372"
 }
 
+# The design repair counts antenna diodes as loads, and the Liberty fanout
+# limit of 8 then binds on nets that sign-off, which counts no diode, holds
+# within it. On release 1.1's second release run, ECO round 2 put a buffer in
+# front of a net of four loads and six diodes beside u_bank3, which routed
+# drove 216 fF and cost 0.665 ns of setup. With ECO_DIODE_HOLD set to 1, nets
+# that exceed the limit only by their diodes are held while the design repair
+# runs (the timing repairs may still change them). It is 0 in the released
+# flow, which was built without it.
+set diode_held {}
+if {$::env(ECO_DIODE_HOLD) == 1} {
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} {
+            continue
+        }
+        set loads 0
+        set diodes 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            if {[[[$iterm getInst] getMaster] getName] eq "sg13g2_antennanp"} {
+                incr diodes
+            } else {
+                incr loads
+            }
+        }
+        if {$loads <= 8 && $loads + $diodes > 8} {
+            $net setDoNotTouch 1
+            lappend diode_held $net
+        }
+    }
+    puts "eco: [llength $diode_held] nets over the fanout limit by their diodes alone held during the design repair"
+} elseif {$::env(ECO_DIODE_HOLD) != 0} {
+    error "eco: ECO_DIODE_HOLD is 0 or 1, not $::env(ECO_DIODE_HOLD)"
+}
 resize_step repair_design_helper
+foreach net $diode_held {
+    $net setDoNotTouch 0
+}
 
 # clock gates that drive long wires get a buffer beside them (see
 # gate_buffers.tcl), ahead of the timing repairs, which then see their
