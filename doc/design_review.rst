@@ -223,8 +223,10 @@ The layout of run10, the first pass to GDS, was reviewed with its sign-off run.
        beside it), all ten SRAM offsets within 0.587 to 0.940 ns. run17
        after its three-round repair (``runs/run17_calibrated_repair.rst``),
        whole run SIGNOFF PASS: clocks pass, SRAM offsets 0.590 to 0.932 ns;
-       open after three attempts: the arrival spread, 0.891 ns against 0.8 ns
-       (``make check-targets``; run14 0.845, run17 repair1 0.921)
+       the arrival spread stayed at 0.891 ns against 0.8 ns in release 1.0
+       (``make check-targets``; run14 0.845, run17 repair1 0.921), and
+       release 1.1's release run meets it at 0.738 ns in both revisions, with
+       the tree sized by load and balanced on each repair round's extraction
    * - CR4
      - Routed timing was never repaired, and the worst setup path of run10 is
        an unbuffered dump net routed across the east column.
@@ -423,7 +425,9 @@ power and area recovery of release 1.1.
      - release 1.1's second release run: round 1 signed off whole with
        ``-D round=eco1`` and again as the revision, round 2 as the revision of
        the two-round run (both verdicts in ``runs/release_1_1.rst``); round 3,
-       run by hand, was stopped before its whole run
+       run by hand, was stopped before its whole run. Release 1.1's release
+       run has one ECO round, signed off whole as the revision (SIGNOFF PASS,
+       31 passed, in ``make round-table``)
    * - R2
      - ``scan_en`` and ``scan_mode`` were constants in both sign-off modes, so
        the scan-enable tree to 9,220 scan flops and 49 clock gates, and the
@@ -447,9 +451,11 @@ power and area recovery of release 1.1.
        channel registers at the depth of their neighbours (:doc:`plan`, Clock
        tree). ``make signoff`` exits 0 only when both revisions pass and every
        own check passes.
-     - open: in release 1.1's second release run the spread passes
-       (0.744 ns), and ``make signoff`` still exits 2 on the record and on
-       ``u_proj``'s SRAM clock (1.080 ns against 1.0 ns)
+     - release 1.1's release run: ``make check-targets`` passes on both
+       revisions (spread 0.738 ns, all ten SRAM clocks 0.585 to 0.893 ns
+       before their capture registers), both whole runs pass, and ``make
+       signoff`` exits 0 (attempt 2 had exited 2 on the record and on
+       ``u_proj``'s SRAM clock at 1.080 ns)
    * - R4
      - ``flow/scripts/macros.tcl`` placed ``u_eig`` at the mid-point of two
        typed coordinates (776.64 and 2,219.04 um).

@@ -13,7 +13,11 @@ under ``build/handoff/base/`` and the ECO revision at 6.94444 ns under
 ``build/handoff/eco/``. ``make handoff-base`` writes the base alone. Each view
 is written from the revision's final database (for the base, the one after
 the routed repair stage) or copied from its sign-off run, and a revision whose database or sign-off parasitics are missing stops
-the target. None of the views is kept in the repository.
+the target. None of the views is kept in the repository. The views of
+release 1.1 were built by ``make handoff`` in the checkout of its release
+run, from the databases and extraction of that run; ``cov_valid``'s
+clock-to-output in the base's models is 3.35 ns at the slow corner and
+1.39 ns at the fast corner (at the least output load of the tables).
 
 .. list-table::
    :header-rows: 1
@@ -113,8 +117,8 @@ the base revision, so its insertion delay (given with the views) is the same in
 the ECO revision. Each reset must be held low for at least 4 cycles of its own
 clock with both clocks running (see :doc:`interface`).
 
-Insertion delays of the repaired base of release 1.1 (the second release run
-of release 1.1, ``make check-targets`` on sign-off's extraction, from the clock
+Insertion delays of the repaired base of release 1.1 (its release run,
+``make check-targets`` on sign-off's extraction, from the clock
 port to the registers' clock pins):
 
 .. list-table::
@@ -124,16 +128,16 @@ port to the registers' clock pins):
      - Slow corner, mean (least to most)
      - Fast corner, mean (least to most)
    * - ``core_clk``
-     - 2.891 ns (2.674 to 3.418)
-     - 1.218 ns (1.091 to 1.435)
+     - 2.887 ns (2.673 to 3.411)
+     - 1.216 ns (1.090 to 1.431)
    * - ``hclk``
-     - 0.758 ns (0.734 to 0.771)
-     - 0.316 ns (0.307 to 0.323)
+     - 0.758 ns (0.733 to 0.771)
+     - 0.316 ns (0.307 to 0.322)
 
 Release 1.0 had 2.414 ns (2.140 to 3.031) for ``core_clk`` at the slow
-corner. The SRAM clock pins stand 0.527 to 0.899 ns before their own capture
-registers at the slow corner, except ``u_proj`` at 1.080 ns (see Known
-misses). The ECO revision may resize clock buffers, so
+corner. The SRAM clock pins stand 0.585 to 0.893 ns before their own capture
+registers at the slow corner (``u_proj`` 0.699 ns). The ECO revision may
+resize clock buffers, so
 its views carry its own figures.
 
 Power
@@ -147,16 +151,17 @@ block is the Metal1 rails joined straight to TopMetal1 straps (2.2 um wide,
 joined to TopMetal1.
 
 Static drop of the repaired base of release 1.1 in sign-off's IR check (the
-base's whole run in its second release run), with every one of the 108
-TopMetal1 pin shapes of a net taken as an ideal supply: worst 2.28 mV on
-``VDD`` and 1.68 mV on ``VSS``, 0.19% and 0.14% of 1.2 V, against 3% a rail.
+base's whole run in its release run), with every one of the 108
+TopMetal1 pin shapes of a net taken as an ideal supply: worst 2.20 mV on
+``VDD`` and 1.70 mV on ``VSS``, 0.18% and 0.14% of 1.2 V, against 3% a rail.
 The chip's own drop down to
 those straps adds to it.
 
 The base draws 124.72 mW on the bench workload at 138.24 MHz in the same run
-(clock network 26.50 mW, registers 43.40 mW, SRAMs 34.60 mW, combinational
-logic 20.23 mW, leakage 0.02 mW), from sign-off's power check on the typical
-corner.
+(clock network 26.51 mW, registers 43.40 mW, SRAMs 34.60 mW, combinational
+logic 20.21 mW, leakage 0.02 mW), from sign-off's power check on the typical
+corner. The ECO revision draws 129.92 mW with the workload at 6.94444 ns
+(clock network 27.62 mW), and its worst drop is 2.29 mV on ``VDD``.
 
 Test
 ----
@@ -177,14 +182,10 @@ block.
 Known misses
 ------------
 
-- Base revision: in the second release run of release 1.1, sign-off passed
-  every check but the project's record of figures, which still held release
-  1.0's. ``u_proj``'s SRAM clock stands 1.080 ns before its capture registers
-  against the plan's 1.0 ns; sign-off's timing of its read and write paths
-  passes.
-- ECO revision: the same, after one ECO round (setup +0.139 ns at
-  6.94444 ns), with ``u_proj`` at 1.078 ns. Its views are written from the
-  database of that round.
+- Release 1.1 signs off both revisions with every own check passing. The ECO
+  revision meets 6.94444 ns by 0.033 ns at the slow corner, so the chip's
+  own derate on the block's paths has little room at 144 MHz; the base meets
+  7.23379 ns by 0.282 ns.
 - The SRAMs are black boxes to DRC and LVS (the kit's macro), and their BIST
   inputs are tied inactive inside the block.
 

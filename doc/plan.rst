@@ -572,9 +572,9 @@ standard cells. Sized buffers and no dummy loads take the clock network from
 to about 1,276,000 um², a margin of about 24,000 um². These are estimates from
 release 1.0's per-instance power, and the hold and balancing buffers and the
 routed repair spend from them.
-The second release run of release 1.1 measured 124.72 mW (clock network
-26.50 mW) and 1,275,037 um² for the base, and 129.92 mW for the ECO
-revision.
+The release run of release 1.1 measured 124.72 mW (clock network
+26.51 mW) and 1,275,576 um² for the base, and 129.92 mW for the ECO
+revision (clock network 27.62 mW).
 
 Test
 ----

@@ -11,6 +11,10 @@ unmodified copy of the lock beside it, as for release 1.0
 is signed off whole, the shift mode times ``scan_en``, and sign-off holds the
 base to 130 mW and 1,300,000 um² and the ECO revision to 136 mW as goals.
 
+Attempt 3, a clean checkout of 3ac0a28, is the release run: both revisions
+SIGNOFF PASS with their goals, every own check passes on both, and ``make
+signoff`` exits 0.
+
 Stopped attempts
 ----------------
 
@@ -302,3 +306,137 @@ antennas, placement, bench, grid, electrical, parasitics, slack, corners and
 LVS before it was stopped to free memory for the release run, so its power,
 IR, DRC, gate-level simulation and mutants were not run. That work folder is
 not a clean checkout, since its round 1 ran without the SRAM step.
+
+Attempt 3: clean checkout of 3ac0a28, the release run
+-----------------------------------------------------
+
+Main at 3ac0a28 differs from attempt 2 by the balancing's SRAM step in every
+repair round, by one batched timing update for each batch of arrival reads
+from the first round on, by one ECO round in place of two, and by the record
+of attempt 2's figures in ``runs/signoff.csv``. A fresh clone of 3ac0a28 with
+its build folder linked to an empty folder and an unmodified copy of the lock
+beside it ran ``make signoff SIGNOFF_ARGS=--release`` from 23:33 UTC
+(2026-12-26). It ended with exit status 0 at 02:56 UTC, after 3 hours
+23 minutes.
+
+- Flow to GDS, 52 minutes (23:33 to 00:25). Its final database and netlist
+  equal attempt 2's byte for byte (the flow has not changed since b8ebb7c).
+- Repair rounds, 1 hour 47 minutes (00:27 to 02:14), with their own
+  extraction by corner at the end of each:
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Round
+       - Setup, slow (ns)
+       - Hold, slow and fast (ns)
+       - Balancing buffers
+       - Instances added or moved
+     * - start (the flow's base)
+       - -1.015
+       - -0.220, -0.070
+       - -
+       - -
+     * - repair1
+       - -0.257
+       - +0.048, +0.015
+       - 54 (2 sized up), and 5 on SRAM clocks: ``u_proj`` 3 (1.111 ns
+         before its capture registers), ``u_ct3`` 2 (0.962 ns)
+       - 1.39%
+     * - repair2
+       - +0.282
+       - +0.106, +0.046
+       - 11 (1 sized up)
+       - 1.52%
+     * - repair3
+       - +0.282
+       - +0.108, +0.051
+       - 0
+       - 1.53%
+
+- Base whole run with ``--release`` on the variant ``repair`` (02:14 to
+  02:32): **SIGNOFF PASS**, 30 checks passed (frozen, rebuilt, levels and
+  faults not applicable), the record 17 of 17 within 2% of attempt 2's
+  figures. Setup +0.282 ns (slow, ``u_cordic.iteration[1]`` to
+  ``u_cordic.x[17]``), hold +0.051 ns (fast), power 124.72 mW on the bench
+  workload (clock network 26.51 mW, registers 43.40 mW, SRAMs 34.60 mW,
+  combinational 20.21 mW), 1,275,576 um² of standard cells, goals 6 of 6
+  (power at most 130 mW, cell area at most 1,300,000 um²), port skew
+  0.170 ns at the slow corner in the functional mode, clock-pin slew 99.7 ps
+  at typical, IR drop 2.20 mV on ``VDD`` and 1.70 mV on ``VSS``, no slew,
+  capacitance or fanout pin over its limit (least capacitance margin
+  ``u_bank0`` ``A_DOUT[14]``, 57.84 of 64 fF), DRC (590 rules, GDS against
+  the database), LVS, gate-level simulation 24 of 24 and mutants pass.
+- Own checks on the repaired base, with the run's extraction: scan shift
+  passes (8 chains, 5,344 steps), four-state passes, and ``make
+  check-targets`` passes every target: spread 0.738 ns (2.673 to 3.411 ns),
+  mean insertion delay 2.887 ns at the slow corner (1.216 ns fast), and all
+  ten SRAM clocks 0.585 to 0.893 ns before their capture registers
+  (``u_proj`` 0.699 ns).
+- ECO round 1 at 6.94444 ns from the repaired base (its variant ``eco1``,
+  copied to ``eco``): setup -0.007 ns at its start and +0.032 ns at its end
+  on its own extraction, hold +0.108 and +0.051 ns; 6 cells added (4 of them
+  antenna diodes), 37 resized and 17 moved, 0.03% of the base's instances,
+  macros and clock root unchanged.
+- ECO revision whole run with ``--release`` (to 02:54): **SIGNOFF PASS**, 31
+  checks passed (faults not applicable), the record 17 of 17. Setup
+  +0.033 ns at 6.94444 ns (slow, inside ``u_cmac``), hold +0.051 ns, power
+  129.92 mW on the workload at 6.94444 ns (clock network 27.62 mW) against
+  at most 136 mW, port skew 0.170 ns, frozen (logic, ports, pins, pin order,
+  outline, TopMetal1, TopVia1), equivalence, DRC, LVS and gate-level
+  simulation pass.
+- Own checks on the ECO revision: scan shift, four-state and ``make
+  check-targets`` pass, with the spread at 0.738 ns and ``u_proj`` at
+  0.697 ns.
+
+The repaired base has 1,761 hold delay cells (``sg13g2_dlygate4sd3_1``;
+attempt 2: 1,730, release 1.0: 1,910), 70 balancing buffers, 2,256 buffers on
+clock nets, 1,626 tie cells (1,437 ``sg13g2_tiehi``, 189 ``sg13g2_tielo``)
+and 7,610 ``sg13g2_buf_1``.
+
+The round table that ``make round-table`` wrote at the end::
+
+    ==============  ==============  ================  =========  ==========  =======================================
+    round           verdict         setup, slow (ns)  hold (ns)  power (mW)  cells added / resized / moved / removed
+    ==============  ==============  ================  =========  ==========  =======================================
+    repair1         PARTIAL         not run           not run    not run     -
+    repair2         PARTIAL         not run           not run    not run     -
+    base (repair3)  PASS (release)  +0.282            +0.051     124.72      -
+    eco1 (eco)      PASS (release)  +0.033            +0.051     129.92      2 / 37 / 17 / 0
+    ==============  ==============  ================  =========  ==========  =======================================
+
+The repair rounds before the last are extracted for the next round
+(``PARTIAL``) but not signed off whole; the ECO revision has one round, which
+is the one signed off. The table's two added cells leave out the four antenna
+diodes.
+
+Record
+~~~~~~
+
+A release run may not record, so ``runs/signoff.csv`` was renewed from the
+release run's databases in a second checkout of 3ac0a28 that reads the same
+build folder: ``signoff run signoff/callington_cov.toml -j 4 --record --only``
+with every check but DRC (02:32 to 02:58; 28 checks passed, none failed), and
+then ``signoff run signoff/callington_cov_eco.toml -j 8 --record --only`` with
+the same checks (to 03:13; 29 passed, none failed). DRC records no figure. The
+figures written equal those of the release run's whole runs (setup +0.282167
+and +0.032803 ns, power 124.723 and 129.919 mW). The release run's own
+record check had passed 17 of 17 items on both revisions against attempt 2's
+figures.
+
+Diode hold (trial)
+~~~~~~~~~~~~~~~~~~
+
+The design repair counts an antenna diode as a load, so a net of four loads
+and six diodes, within sign-off's fanout limit, stands at 10 against 8 for
+the repair. The round option ``ECO_DIODE_HOLD=1`` (``eco/round.tcl``) holds
+nets that exceed the limit only by their diodes while the design repair
+runs. It was tried as a second ECO round from attempt 2's round 1 and that
+round's sign-off extraction, in a separate work folder at 7 threads: 4 nets
+were held, the round ended at +0.151 ns of setup on its own extraction, and
+``signoff run signoff/callington_cov_eco.toml -D round=eco2 --only
+parasitics,slack,electrical,clocks`` passed every item (setup +0.152 ns, hold
++0.053 ns). Attempt 2's round 2 from the same start without it ended at
+-0.526 ns. The option is off in the released flow (``ECO_DIODE_HOLD ?= 0`` in
+``eco/eco.mk``), so ``make signoff`` builds the released databases; with it
+on, the repair rounds would change too, and no release run has used it.

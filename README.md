@@ -9,7 +9,7 @@ out with up to two interferer directions projected out. It is one flat block in
 IHP SG13G2 with ten 256x64 SRAMs, built for 138.24 MHz (base revision) and to
 be raised to 144 MHz by timing ECO on the routed base database.
 
-![routed layout of the release 1.1 base: the second release run after its three repair rounds](doc/layout.png)
+![routed layout of the release 1.1 base: the release run after its three repair rounds](doc/layout.png)
 
 The specification is in `doc/` (reStructuredText): `plan.rst` (size,
 floorplan, clocking, sizes and margins), `interface.rst` (ports, registers,
@@ -18,24 +18,37 @@ projection), `units.rst`, `integration.rst` and `design_review.rst`.
 
 ## Status
 
-Release 1.0 is commit 3edf548 (see Release 1.0 below). Both revisions are
-signed off by the release run: one `make signoff SIGNOFF_ARGS=--release`
-from a clean checkout of 3edf548 with an empty build folder
-(`runs/release_1_0.rst`). The figures in this section and in the targets
-table are release 1.0's.
+Release 1.1 is commit 3ac0a28 (see Release 1.1 below). Its release run, one
+`make signoff SIGNOFF_ARGS=--release` from a clean checkout of 3ac0a28 with
+an empty build folder (`runs/release_1_1.rst`, attempt 3), signed off both
+revisions with their power and area goals, passed every own check on both,
+and exited 0 after 3 hours 23 minutes. The figures in this section and in the
+targets table are release 1.1's, from that run. Release 1.0 is commit 3edf548
+(see Release 1.0 below). The commits after 3ac0a28 change documentation,
+renew `runs/signoff.csv` from the release run's databases, and add a repair
+option, `ECO_DIODE_HOLD`, that is off, so `make signoff` builds the same
+databases as the release (see Open work).
 
-Main carries release 1.1 (see Release 1.1 below), which recovers power and
-area on the frozen RTL with a clock tree sized by load, balanced again on
-each repair round's extraction, and shared tie cells. It is not signed off
-yet. In its second release run both revisions passed every sign-off check
-but the record, which still held release 1.0's figures; the ECO revision is
-one ECO round. With the record renewed from those databases, `signoff run
---release` passes both revisions on them, outside a release run. Its sign-off goals on power and area fail on the release 1.0
-databases by design.
+Base revision (138.24 MHz, 7.23379 ns): signed off. `signoff run
+signoff/callington_cov.toml --release` gives SIGNOFF PASS on the repaired
+database (variant `repair`, after three repair rounds): 30 checks pass in both
+modes (func, shift) at the slow, typical and fast corners, among them the
+lock, setup (+0.282 ns at the slow corner), hold (+0.051 ns), clocks,
+electrical, routing, antennas, LVS, DRC, IR drop, power (124.72 mW against the
+goal of 130 mW), cell area (1,275,576 um² against the goal of 1,300,000 um²),
+gate-level simulation, the mutants and the record. The project's own checks
+pass: scan shift, the four-state simulation and `make check-targets` (the
+`core_clk` arrival spread 0.738 ns against 0.8 ns, every SRAM clock within
+0.5 to 1.0 ns of its capture registers).
 
-Base revision (138.24 MHz, 7.23379 ns): signed off. `signoff run signoff/callington_cov.toml --release` gives SIGNOFF PASS on run17's repaired database (variant `repair`, after three repair rounds): 30 checks pass in both modes (func, shift) at the slow, typical and fast corners, among them the lock, setup (+0.269 ns at the slow corner), hold (+0.036 ns), clocks, electrical, routing, antennas, LVS, DRC, IR drop, power (150.48 mW), gate-level simulation, the mutants and the record. Of the project's own checks, scan shift and the four-state simulation pass, and `make check-targets` misses one target of the plan, the clock arrival spread (0.891 ns against 0.8 ns; see Open work).
-
-ECO revision (144 MHz, 6.94444 ns): signed off. Two ECO rounds (`make eco`) from the signed-off base, within 0.03% of the base's instances with the macros and clock root unchanged; `signoff run signoff/callington_cov_eco.toml --release` gives SIGNOFF PASS on the second round: 31 checks pass, among them setup (+0.043 ns at the slow corner), hold (+0.036 ns), frozen, equivalence, LVS, DRC, IR drop and power (156.74 mW with the workload at 6.94444 ns). Of the own checks, scan shift and four-state pass, and check_targets misses the same clock arrival spread as the base (0.891 ns).
+ECO revision (144 MHz, 6.94444 ns): signed off. One ECO round (`make eco`)
+from the signed-off base, within 0.03% of the base's instances with the
+macros and clock root unchanged; `signoff run signoff/callington_cov_eco.toml
+--release` gives SIGNOFF PASS on it: 31 checks pass, among them setup
+(+0.033 ns at the slow corner), hold (+0.051 ns), frozen, equivalence, LVS,
+DRC, IR drop and power (129.92 mW with the workload at 6.94444 ns, against
+the goal of 136 mW). Scan shift, four-state and `make check-targets` pass on
+it as well.
 
 The RTL is frozen with the outline given in `doc/plan.rst` (Floorplan): core
 2,709.60 x 1,360.80 um, die 2,729.76 x 1,383.48 um, 52.0% starting
@@ -45,84 +58,80 @@ holds the channels to 40% placement density, and puts `u_proj` on the bank
 column and `u_eig` on the north edge. It routes without overflow or
 violation.
 
-The clock tree has a structure of its own (`doc/plan.rst`, Clock tree;
-`runs/run13_clock_tree.rst`): clock gates at their registers and beside their
-own tree's root, leaves for the registers inside the channels, SRAM taps
-aimed at their own capture registers, and timing repaired on the global routes
-with every net held to half its slew limit. The routed repair stage
-(`make repair`, `eco/round.tcl`) then works in three rounds, each on
-sign-off's extraction of the one before: it estimates the nets that it changes
+The clock tree (`doc/plan.rst`, Clock tree; `runs/run18_clock_tree.rst`) is
+built from `sg13g2_buf_4`, `sg13g2_buf_8` and `sg13g2_buf_16`, each clock
+buffer sized by its load, with no dummy loads: clock gates at their registers
+and beside their own tree's root, leaves for the registers inside the
+channels, SRAM taps aimed at their own capture registers, and timing repaired
+on the global routes with every net held to half its slew limit. The routed
+repair stage (`make repair`, `eco/round.tcl`) then works in three rounds,
+each on sign-off's extraction of the one before: it balances the clock
+arrivals again on that extraction (`eco/clock_balance.tcl`: buffers in series
+after early gated branches and ungated leaves, undersized buffers on the
+latest clock paths sized up, and an SRAM clock more than 0.95 ns before its
+capture registers delayed on its own tap), estimates the nets that it changes
 per corner as sign-off's extraction scales them, buffers pins over or within
 2 fF of a limit, moves registers clocked from far away onto a leaf beside
 them, puts a buffer beside each clock gate that drives a long wire, and ends
 on its own extraction by corner, whose figures equal sign-off's
-(`runs/run17_calibrated_repair.rst`). The ECO revision is two rounds of the
-same script at 6.94444 ns from the repaired base (`make eco`).
+(`runs/run17_calibrated_repair.rst`). The ECO revision is one round of the
+same script at 6.94444 ns from the repaired base, without the balancing
+(`make eco`).
 
-The sign-off figures below come from the release run
-(`runs/release_1_0.rst`): one `make signoff SIGNOFF_ARGS=--release` on a fresh
-clone of commit 3edf548 with an empty build folder, which built the flow to
-GDS, the three repair rounds, the base's whole run and own checks, the two ECO
-rounds and the ECO revision's whole run and own checks in 3 hours 23
-minutes. Two earlier attempts gave the same figures: a clean checkout of
-b127acd, which stopped in the ECO branch on a race of two flow steps, and the
-same command at 3edf548 in that build folder. The release run rebuilt run17's
-databases byte for byte: the flow's database checksum equals run17's after every stage,
-and the final databases and netlists of the base, the repair rounds and the
-ECO rounds equal those that were signed off stage by stage (commits c022586,
-1d3bb42, 13f4605), so its figures equal theirs. `runs/signoff.csv` was written
-by the whole runs without `--release` of those databases (`signoff run
-signoff/callington_cov.toml -j 8 --record` and `signoff run
-signoff/callington_cov_eco.toml -j 14 --record`), and the release run's record
-check passed 17 of 17 on both. Every open item is listed in `signoff/pending`.
-Runs are listed in `runs/README.md`.
+The release run (`runs/release_1_1.rst`, attempt 3) built the flow to GDS
+(52 minutes; its final database equals the two earlier attempts' byte for
+byte), the three repair rounds, the base's whole run and own checks, the ECO
+round and the ECO revision's whole run and own checks. Its record check
+passed 17 of 17 items on both revisions against attempt 2's figures; the
+record was then renewed from the release run's own databases (`signoff run
+... --record` on every check but DRC, which records no figure), so that
+`runs/signoff.csv` holds the released figures. Every open item is listed in
+`signoff/pending`. Runs are listed in `runs/README.md`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| sustained throughput (`bench_snapshot_cycles`) | 18 cycles a snapshot | 18.0 | bench-ci, `test=workload` |
-| projector refresh (`bench_refresh_cycles`) | 276,480 cycles | 150,071 | bench-ci, `test=workload` |
+| sustained throughput (`bench_snapshot_cycles`) | 18 cycles a snapshot | 18.0 | release run, base (bench-ci the same) |
+| projector refresh (`bench_refresh_cycles`) | 276,480 cycles | 150,071 | release run, base |
 | refresh at the shortest N with interferers (36) | two integrations, 82,944 cycles | 75,512, with 3 sweeps | bench `test=rank_one` |
 | rotation, first pivot read to first rotated write | 100 cycles | 82 | `tests/unit/engine/run.sh` |
 | projection of one dump under engine load | 10,368 cycles | 5,514 | `tests/unit/backend/run.sh` |
 | raw dump at N = 1 | 288 cycles | 141 | `tests/unit/backend/run.sh` |
 | line and branch coverage | 90% / 90% | 99.59% (1,952 of 1,960) / 98.67% (815 of 826) | release run; bench-ci |
 | mutants (all / control) | 85% / 70% | 93.3% (28 of 30) / 95% (19 of 20); the three survivors are proved to change no port | release run, `make formal` |
-| no control output unknown after reset | - | pass, both resets asserted together and released in either order | `make four-state` |
+| no control output unknown after reset | - | pass, both resets asserted together and released in either order | `make four-state` in the release run |
 | cells at synthesis (planned size about 68,000, LANES = 8) | 93,000 (1.5 x 62,000) | 67,930 without buffers and ties | CI |
 | starting utilization and aspect | 52%, about 2:1 | 52.0%, 1.99 (core 2,709.60 x 1,360.80 um) | CI |
-| routing overflow and wirelength at global route | 0 | 0, 6.53 m | run17 (run15: 0, 6.52 m) |
-| setup and hold after the repair at global route (the resizer's estimate) | 0 | +0.002 ns, +0.050 ns | run17 |
+| routing overflow and wirelength at global route | 0 | 0, 6.67 m | release run, flow |
+| setup and hold after the repair at global route (the resizer's estimate) | 0 | +0.001 ns, +0.050 ns | release run, flow |
 | detailed-route violations and routing check | 0 | 0, pass | release run, base |
 | antennas | 0 | pass | release run, base |
-| setup, routed, slow corner, 7.23 ns | 0 | +0.269 ns (TNS 0; run17 repair1: -0.153 ns) | release run, base |
-| hold, routed, worst corner | 0 | +0.036 ns (fast corner) | release run, base |
-| clocks: tree, port skew, clock slew at typical (150 ps) | pass | pass | release run, base (run15: 250 ps on 2 pins) |
-| slew and capacitance pins, slow | 0 | 0 and 0 (least capacitance slack 4.42 fF, `u_bank1` `A_DOUT[12]`) | release run, base (run17 repair1: 0 and 1) |
-| instances added or moved by the repair stage | - | 0.48% after round 1, 0.56% after round 2, 0.58% after round 3 | run17 repair1 to repair3 |
+| setup, routed, slow corner, 7.23 ns | 0 | +0.282 ns (TNS 0; the flow's database before repair -1.015 ns) | release run, base |
+| hold, routed, worst corner | 0 | +0.051 ns (fast corner) | release run, base |
+| clocks: tree, port skew, clock slew at typical (150 ps) | pass | pass: port skew 0.170 ns at the slow corner (at most 0.5), clock slew 99.7 ps | release run, base |
+| slew and capacitance pins, slow | 0 | 0 and 0 (least capacitance margin `u_bank0` `A_DOUT[14]`, 57.84 of 64 fF) | release run, base |
+| instances added or moved by the repair stage | - | 1.39% after round 1, 1.52% after round 2, 1.53% after round 3 | release run, repair rounds |
 | LVS | clean | clean | release run, base |
-| DRC | clean | clean: the kit's deck (590 rules) and the GDS against the database; the extra rules and density, which a release of over 10,000 cells leaves out, clean as well in the run without `--release` (6,040 s) | release run, base; run17 repair3 whole run |
+| DRC | clean | clean: the kit's deck (590 rules) and the GDS against the database; a release of over 10,000 cells leaves out the extra rules and density | release run, base |
 | gate-level bench, synthesized and final netlists | every run passes | 24 of 24 | release run, base |
-| power on the bench workload, static IR drop | -, 3% a rail | 150.48 mW; IR worst 2.44 mV on VDD and 2.42 mV on VSS (0.20%) | release run, base |
-| core_clk arrival spread, slow | 0.8 ns | 0.891 ns (2.140 to 3.031 ns; run14 0.845, run16's base 1.016, run17 repair1 0.921): missed, see Open work | release run, base own checks (`make check-targets`) |
-| SRAM clock early against its capture register, slow | 0.5 to 1.0 ns | 0.590 to 0.932 ns, all ten within | release run, base own checks |
+| power on the bench workload (goal of release 1.1) | 130 mW | 124.72 mW (clock network 26.51 mW; release 1.0: 150.48 mW) | release run, base |
+| standard-cell area (goal of release 1.1) | 1,300,000 um² | 1,275,576 um² (release 1.0: 1,403,609 um²) | release run, base |
+| static IR drop | 3% a rail | 2.20 mV on `VDD` and 1.70 mV on `VSS` (0.18%) | release run, base |
+| `core_clk` arrival spread, slow | 0.8 ns | 0.738 ns (2.673 to 3.411 ns; release 1.0 0.891 ns) | release run, base own checks (`make check-targets`) |
+| `core_clk` mean insertion delay, slow | 3.0 ns | 2.887 ns (fast corner 1.216 ns) | release run, base own checks |
+| SRAM clock early against its capture register, slow | 0.5 to 1.0 ns | 0.585 to 0.893 ns, all ten within (`u_proj` 0.699 ns) | release run, base own checks |
 | scan shift through every chain, final netlist | every chain | pass, 8 chains, 5,344 shift steps | release run, base own checks (`make scan-shift`) |
-| four-state simulation | no control output unknown | pass | release run, own checks |
-| ECO revision at 144 MHz: whole sign-off at 6.94444 ns | SIGNOFF PASS | SIGNOFF PASS, 31 checks (an earlier whole run failed power and IR on the workload's period, since corrected) | release run, ECO (eco2 whole run without `--release` as well) |
-| ECO revision: setup at 6.94 ns, hold, instances added or moved | 0, 0, at most 4% | +0.043 ns, +0.036 ns, 0.03% of the base (both rounds) | release run, ECO; `eco/count_changes.tcl` |
-| ECO revision: scan shift, four-state, check_targets | pass | scan shift pass, four-state pass, check_targets: the clock arrival spread 0.891 ns against 0.8 ns (the rest pass) | release run, ECO own checks |
+| ECO revision at 144 MHz: whole sign-off at 6.94444 ns | SIGNOFF PASS | SIGNOFF PASS, 31 checks | release run, ECO |
+| ECO revision: setup at 6.94 ns, hold, instances added or moved | 0, 0, at most 4% | +0.033 ns, +0.051 ns, 0.03% of the base (one round) | release run, ECO; `eco/count_changes.tcl` |
+| ECO revision: power at 6.94444 ns (goal of release 1.1) | 136 mW | 129.92 mW (release 1.0: 156.74 mW) | release run, ECO |
+| ECO revision: scan shift, four-state, check_targets | pass | pass, pass, pass (spread 0.738 ns, `u_proj` 0.697 ns) | release run, ECO own checks |
 
 "bench-ci" is `make bench-ci` (`signoff run --only
-lock,design,bench,mutants,coverage`) on the frozen RTL. run14 and earlier runs
-are described in `runs/README.md`. run16 is `make final` from an empty build
-folder at commit 463812d; run17 is run16's synthesis and placement with the
-flow of commit 5956911 from the tree on, and the release run rebuilt it from
-an empty build folder with the same result. "release run, base" and "release
-run, ECO" are the two whole runs `signoff run ... --release` inside the
-release run, on the variant `repair` (the third repair round) and the variant
-`eco` (the second ECO round); the own checks ran on each with the parasitics
-that it extracted. "run17 repair3 whole run" and "eco2 whole run" are the
-earlier whole runs without `--release` of the same databases (`-j 8` and
-`-j 14`, `--record`).
+lock,design,bench,mutants,coverage`) on the frozen RTL. "release run, base"
+and "release run, ECO" are the two whole runs `signoff run ... --release`
+inside the release run, on the variant `repair` (the third repair round) and
+the variant `eco` (the ECO round); the own checks ran on each with the
+parasitics that it extracted. "release run, flow" is the flow's global-route
+step in the same run. Earlier runs are described in `runs/README.md`.
 
 The planned size is corrected to about 68,000 cells (`doc/plan.rst`, Size).
 LANES = 8 is the lowest lane count that keeps the 18-cycle frame (six lanes
@@ -131,44 +140,29 @@ projection sequencer 19% and the shared multiply-accumulate 13%.
 
 Open work:
 
-- Release 1.1 is not signed off. Attempt 2 of its release run
-  (`runs/release_1_1.rst`) failed only `record` in both revisions' whole
-  runs, since `runs/signoff.csv` held release 1.0's figures. The record now holds
-  attempt 2's figures: the base's from a whole run without `--release`
-  (`signoff run signoff/callington_cov.toml -j 4 --record`, SIGNOFF PASS, 29
-  passed, the extra DRC rules included), the ECO revision's from a run of
-  every check but DRC (`signoff run signoff/callington_cov_eco.toml -j 4
-  --record --only ...`, all 29 run passed), since a whole run with the extra
-  DRC rules takes about 100 minutes. With that record, `signoff run
-  --release` on attempt 2's databases gives SIGNOFF PASS for both revisions
-  (base 30 passed, ECO revision 31 passed), outside `make signoff` and from a
-  checkout of c500f52 with the new record in its working tree.
-  Main differs from attempt 2 by the SRAM clock step and by one ECO round in
-  place of two, so the release run of a clean checkout of main, with the
-  record committed, is still to be made.
-- A later ECO round's design repair counts antenna diodes as fanout and
-  buffered a net of four loads and six diodes once more in every round, which
-  cost 0.665 ns of setup in round 2 and 0.709 ns more in round 3. The ECO
-  revision is therefore one round; the repair's count is not fixed, and
-  repair rounds 2 and 3 of the base run the same design repair.
-- `u_proj`'s SRAM clock stood 1.080 ns before its capture registers in
-  attempt 2, against at most 1.0 ns (`make check-targets`, `signoff/pending`),
-  so `make signoff` ends with an error. The balancing's SRAM step (15f69d2)
-  brought it to 0.695 ns on a trial from the same base, with every other
-  target, setup, hold and the clocks check passing there. That step has not
-  been in a release run.
+- A round's design repair counts antenna diodes as fanout, so nets within
+  the fanout limit of 8 but for their diodes get buffered; in attempt 2 of
+  release 1.1's release run this cost 0.665 ns of setup in a second ECO round,
+  and the ECO revision is therefore one round. `ECO_DIODE_HOLD=1` holds such
+  nets during the design repair: a second ECO round from attempt 2's round 1
+  with it ended at +0.152 ns of setup in sign-off's slack check (against
+  -0.526 ns without), with hold, clocks and electrical passing. It is off in
+  the released flow, which the repair rounds 2 and 3 also run, and has not
+  been through a release run.
 - Open findings of the balancing's review (`doc/design_review.rst`, E1 to E7):
   its counts round down, it does not watch the mean insertion delay, a round
-  that pads repairs its port paths against the arrivals before padding, and
-  a chain on an ungated leaf drives the whole leaf net.
+  that pads repairs its port paths against the arrivals before padding, a
+  chain on an ungated leaf drives the whole leaf net, some cases pass
+  silently, and the buffers' displacement is not reported.
 - Repair buffers and sizes that no longer serve setup, slew, capacitance or
-  hold are not taken back (7,615 `sg13g2_buf_1` in attempt 2's repaired
-  base, 7,612 in release 1.0's).
-- The targets table above is release 1.0's. `doc/integration.rst` gives
-  attempt 2's insertion delays, drop and power; `make handoff` built every
-  view of both revisions from attempt 2's databases (`cov_valid`
-  clock-to-output 3.35 ns slow and 1.39 ns fast at the base), and views of
-  the released 1.1 are still to be made.
+  hold are not taken back (7,610 `sg13g2_buf_1` in the released base, 7,612
+  in release 1.0's). The resizer's power recovery (`repair_timing
+  -recover_power 100`), tried on attempt 2's repaired base at 6.94444 ns
+  with the slow corner alone, resized 1,311 cells for 4,017 um² (0.3%), an
+  estimate on the base's extraction, not routed or signed off.
+- The ECO revision meets 6.94444 ns by 0.033 ns, less than attempt 2's
+  +0.139 ns; the round repairs to a margin of 0.25 ns on its estimates and
+  ended at +0.032 ns on its own extraction.
 
 Known weaknesses of the checks:
 
@@ -230,17 +224,21 @@ Not met or not judged at the release:
 
 - The core_clk arrival spread, 0.891 ns at the slow corner against the plan's
   0.8 ns, in both revisions: `make check-targets` fails on it, and so `make
-  signoff` ends with an error. Row `check_targets` of `signoff/pending`; cause
-  and attempts under Open work.
+  signoff` ends with an error. Release 1.1 meets it (0.738 ns).
 - A release of over 10,000 cells leaves out the kit's extra DRC rules and the
   density check; both passed in the whole runs without `--release` of the
   same databases (run17 repair3 and eco2 whole runs).
 
 ## Release 1.1
 
-Release 1.1 recovers power and area on the frozen RTL and keeps release 1.0's
-outline, pins, pin order, SRAM placement and power grid. It is not released
-yet. Its changes:
+Release 1.1 is commit 3ac0a28. It recovers power and area on the frozen RTL
+and keeps release 1.0's outline, pins, pin order, SRAM placement and power
+grid. Its release run is one `make signoff SIGNOFF_ARGS=--release` from a
+clean checkout of 3ac0a28 with an empty build folder and an unmodified copy
+of the lock beside it (`runs/release_1_1.rst`, attempt 3), which exited 0:
+both revisions SIGNOFF PASS with their goals, and every own check passes on
+both. `make handoff` in that checkout then built the hand-off views of both
+revisions (`doc/integration.rst`, Hand-off views). Its changes:
 
 - Clock tree (`doc/plan.rst`, Clock tree; `runs/run18_clock_tree.rst`): the
   tree builder gets `sg13g2_buf_4`, `sg13g2_buf_8` and `sg13g2_buf_16` and adds
@@ -259,37 +257,36 @@ yet. Its changes:
 - The shift mode times `scan_en`, every ECO round is signed off whole, and
   `u_eig` is placed by query (`doc/design_review.rst`, R1 to R5, and E1 to E9
   for the balancing).
+- The ECO revision is one ECO round: in attempt 2 a second and third round
+  lost setup to the design repair's count of antenna diodes (see Open work).
 
 The breakdown that chose these fixes is `runs/release_1_1_breakdown.rst`.
-Release runs of 1.1 are recorded in `runs/release_1_1.rst`. Attempt 2 is a
-fresh clone of eba482a, fast-forwarded to c500f52 between the first and
-second repair rounds (a change in how the balancing reads arrivals, with the
-same arrivals read). The SRAM clock step (15f69d2) came after it and was run
-only as a trial from the same base.
+Every attempt is recorded in `runs/release_1_1.rst`: attempt 1 (b8ebb7c)
+missed the spread, attempt 2 (eba482a, moved to c500f52 during its repair
+rounds) failed only the record and `u_proj`'s SRAM clock, and attempt 3
+(3ac0a28) is the release.
 
-| Figure | Release 1.0 (3edf548) | Release 1.1 target | Release 1.1, attempt 2 (c500f52) |
+| Figure | Release 1.0 (3edf548) | Release 1.1 target | Release 1.1 (3ac0a28, release run) |
 |---|---|---|---|
 | power on the bench workload, base | 150.48 mW | at most 130 mW | 124.72 mW, goal passes |
-| of which clock network | 51.91 mW | - | 26.50 mW |
-| standard-cell area, base | 1,403,609 um² | at most 1,300,000 um² | 1,275,037 um², goal passes |
+| of which clock network | 51.91 mW | - | 26.51 mW |
+| standard-cell area, base | 1,403,609 um² | at most 1,300,000 um² | 1,275,576 um², goal passes |
 | tie cells | 10,243 | shared | 1,626 |
 | clock-tree dummy loads | 476 | none without a reason | 0 |
-| hold delay cells, base | 1,910 | fewer, spread first | 1,730 |
-| `core_clk` arrival spread, slow | 0.891 ns | at most 0.8 ns | 0.744 ns, met |
-| SRAM clocks against their capture registers, slow | 0.590 to 0.932 ns | 0.5 to 1.0 ns | 0.527 to 0.899 ns, `u_proj` 1.080 ns missed (0.695 ns with the SRAM step, trial) |
-| port skew, slow, functional mode | pass | at most 0.5 ns | 0.187 ns |
-| setup and hold, base, slow and fast | +0.269 / +0.036 ns | not negative | +0.241 / +0.053 ns |
-| base sign-off, `--release` | SIGNOFF PASS, 30 passed | SIGNOFF PASS | SIGNOFF FAIL, 29 passed: `record` alone (the record was release 1.0's); SIGNOFF PASS, 30 passed, once recorded from these databases |
-| power, ECO revision at 6.94444 ns | 156.74 mW | at most 136 mW | 129.92 mW, goal passes (clock network 27.60 mW) |
-| ECO sign-off and disturbance | SIGNOFF PASS, 31 passed; 0.03% | SIGNOFF PASS; at most 4% | SIGNOFF FAIL, 30 passed: `record` alone, and SIGNOFF PASS, 31 passed, once recorded; setup +0.139 ns at 6.94 ns, hold +0.053 ns, frozen and equivalence pass; 0.07% in one round (rounds 2 and 3 lost setup, see `runs/release_1_1.rst`) |
+| hold delay cells, base | 1,910 | fewer, spread first | 1,761 |
+| `core_clk` arrival spread, slow, both revisions | 0.891 ns | at most 0.8 ns | 0.738 ns in both |
+| SRAM clocks against their capture registers, slow | 0.590 to 0.932 ns | 0.5 to 1.0 ns | 0.585 to 0.893 ns |
+| port skew, slow, functional mode | pass | at most 0.5 ns | 0.170 ns |
+| setup and hold, base, slow and fast | +0.269 / +0.036 ns | not negative | +0.282 / +0.051 ns |
+| base sign-off, `--release` | SIGNOFF PASS, 30 passed | SIGNOFF PASS | SIGNOFF PASS, 30 passed |
+| power, ECO revision at 6.94444 ns | 156.74 mW | at most 136 mW | 129.92 mW, goal passes (clock network 27.62 mW) |
+| setup and hold, ECO revision | +0.043 / +0.036 ns | not negative | +0.033 / +0.051 ns |
+| ECO sign-off and disturbance | SIGNOFF PASS, 31 passed; 0.03% | SIGNOFF PASS; at most 4% | SIGNOFF PASS, 31 passed; 0.03% (one round) |
+| own checks, both revisions | spread missed, `make signoff` exit 2 | pass, exit 0 | pass, exit 0 |
 
-The base figures come from attempt 2's base whole run (`signoff run
-signoff/callington_cov.toml --release`, run by `make signoff`) and its own
-checks (`make check-targets`), on the variant `repair` after three repair
-rounds. The ECO figures come from the ECO revision's whole run (`signoff run
-signoff/callington_cov_eco.toml --release`) on ECO round 1, which `make
-signoff-eco ECO_ROUNDS=1` made after the run's second and third rounds had
-lost setup.
+All release 1.1 figures come from the release run's two whole runs
+(`signoff run ... --release` inside `make signoff`) and the own checks that
+it ran on each revision with that run's extraction.
 
 ## Tools
 

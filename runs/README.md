@@ -76,13 +76,16 @@ something have a record beside this table.
 | release 1.1, attempt 2 | `make signoff SIGNOFF_ARGS=--release`, fresh clone of eba482a (c500f52 from repair round 2), empty build folder | repair rounds -0.273, +0.268, +0.241 ns with 64 balancing buffers; base whole run `--release`: SIGNOFF FAIL, 29 passed, `record` alone failed, port skew 0.187 ns, 124.72 mW; own checks: scan shift and four-state pass, check_targets fails on `u_proj` alone (1.080 ns), spread 0.744 ns; ECO round 1 +0.139 ns at 6.94 ns, rounds 2 and 3 -0.526 and -1.235 ns; the ECO revision as round 1 (`make signoff-eco ECO_ROUNDS=1`): SIGNOFF FAIL, 30 passed, `record` alone, 129.92 mW, 0.07% | +0.241 | 0 | +0.053 | 0 | 0 | 1,275,037 | `release_1_1.rst` |
 | SRAM step trial | attempt 1's base, round 1 as attempt 2, rounds 2 and 3 with the SRAM clock step (15f69d2), 7 threads | `signoff run --only parasitics,slack,clocks,electrical`: all pass, port skew 0.200 ns; check_targets passes every target (spread 0.738 ns, `u_proj` 0.695 ns); a whole run stopped after LVS to free memory | +0.268 | 0 | +0.051 | - | - | - | `release_1_1.rst` |
 | release 1.1 record | attempt 2's databases, checkout of c500f52 | base whole run `--record`: SIGNOFF PASS, 29 passed (extra DRC rules included); ECO `--record --only` all but DRC: 29 passed; then `--release` with the new record: SIGNOFF PASS on both (30 and 31 passed) | +0.241 | 0 | +0.053 | 0 | 0 | 1,275,037 | `release_1_1.rst` |
+| release 1.1, attempt 3 (the release run) | `make signoff SIGNOFF_ARGS=--release`, fresh clone of 3ac0a28, empty build folder | flow 52 min (database equal to attempt 2's); repair rounds -0.257, +0.282, +0.282 ns with 70 balancing buffers, 1.53%; base whole run `--release`: SIGNOFF PASS, 30 passed, 124.72 mW, port skew 0.170 ns; own checks pass (spread 0.738 ns, `u_proj` 0.699 ns); ECO round 1 0.03%; ECO whole run `--release`: SIGNOFF PASS, 31 passed, +0.033 ns at 6.94444 ns, 129.92 mW; own checks pass; `make signoff` exit 0 after 3 h 23 min | +0.282 | 0 | +0.051 | 0 | 0 | 1,275,576 | `release_1_1.rst` |
+| release 1.1 record, attempt 3 | attempt 3's databases, second checkout of 3ac0a28 | `signoff run ... -j 4 --record` (base) and `-j 8 --record` (ECO) with every check but DRC, one after the other: 28 and 29 passed, record written | +0.282 | 0 | +0.051 | - | - | 1,275,576 | `release_1_1.rst` |
+| diode hold trial | attempt 2's ECO round 1, a second ECO round with `ECO_DIODE_HOLD=1`, 7 threads | 4 nets held during the design repair; round end +0.151 ns on its own extraction; `signoff run --only parasitics,slack,electrical,clocks` (ECO configuration, `-D round=eco2`): all pass, setup +0.152 ns, hold +0.053 ns (attempt 2's round 2 without it: -0.526 ns) | +0.152 | 0 | +0.053 | - | - | - | `release_1_1.rst` |
 | ci | landed RTL | global placement, early sign-off, floorplan check | - | - | - | - | - | - | `run2_pipelined_placement.rst` |
 
-`signoff.csv` holds the main figures of the whole sign-off runs without
-`--release`, written by `signoff` itself with `--record`: for
-`callington_cov`, run17 repair3, run by hand as `signoff run
-signoff/callington_cov.toml -j 8 --record`; for `callington_cov_eco`, eco2, as
-`signoff run signoff/callington_cov_eco.toml -j 14 --record`; both SIGNOFF
-PASS. A release run may not record; the release run rebuilt the same
-databases byte for byte, its figures equal the record to its six digits, and its record check
-passed 17 of 17 on both revisions.
+`signoff.csv` holds the main figures of release 1.1's databases, written by
+`signoff` itself with `--record`: the release run (attempt 3) could not
+record, so a second checkout of 3ac0a28 reading the same build folder ran
+`signoff run signoff/callington_cov.toml -j 4 --record --only` and then
+`signoff run signoff/callington_cov_eco.toml -j 8 --record --only` with every
+check but DRC (which records no figure), on the release run's databases. The
+release run's own record check had passed 17 of 17 items on both revisions
+against attempt 2's figures, which the file held before.
