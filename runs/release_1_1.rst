@@ -377,7 +377,10 @@ beside it ran ``make signoff SIGNOFF_ARGS=--release`` from 23:33 UTC
   copied to ``eco``): setup -0.007 ns at its start and +0.032 ns at its end
   on its own extraction, hold +0.108 and +0.051 ns; 6 cells added (4 of them
   antenna diodes), 37 resized and 17 moved, 0.03% of the base's instances,
-  macros and clock root unchanged.
+  macros and clock root unchanged. The resizer could not follow the stored
+  routes of 15 nets (RSZ-0074), which the round held as they were, among
+  them ``u_cmac.s3_real[3]``, where the worst path of the revision starts;
+  so the round stopped short of its 0.25 ns margin.
 - ECO revision whole run with ``--release`` (to 02:54): **SIGNOFF PASS**, 31
   checks passed (faults not applicable), the record 17 of 17. Setup
   +0.033 ns at 6.94444 ns (slow, inside ``u_cmac``), hold +0.051 ns, power
@@ -439,4 +442,7 @@ parasitics,slack,electrical,clocks`` passed every item (setup +0.152 ns, hold
 +0.053 ns). Attempt 2's round 2 from the same start without it ended at
 -0.526 ns. The option is off in the released flow (``ECO_DIODE_HOLD ?= 0`` in
 ``eco/eco.mk``), so ``make signoff`` builds the released databases; with it
-on, the repair rounds would change too, and no release run has used it.
+on, the repair rounds would change too, and no release run has used it. Such
+nets, counted on the release run's databases: 15 in the flow's database, 8
+after repair round 1, 7 after round 2, and 5 in the released base and ECO
+revision.

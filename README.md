@@ -18,13 +18,13 @@ projection), `units.rst`, `integration.rst` and `design_review.rst`.
 
 ## Status
 
-Release 1.1 is commit 3ac0a28 (see Release 1.1 below). Its release run, one
+Release 1.1 is commit 3ac0a28 (see Releases, Release 1.1). Its release run, one
 `make signoff SIGNOFF_ARGS=--release` from a clean checkout of 3ac0a28 with
 an empty build folder (`runs/release_1_1.rst`, attempt 3), signed off both
 revisions with their power and area goals, passed every own check on both,
 and exited 0 after 3 hours 23 minutes. The figures in this section and in the
 targets table are release 1.1's, from that run. Release 1.0 is commit 3edf548
-(see Release 1.0 below). The commits after 3ac0a28 change documentation,
+(see Releases, Release 1.0). The commits after 3ac0a28 change documentation,
 renew `runs/signoff.csv` from the release run's databases, and add a repair
 option, `ECO_DIODE_HOLD`, that is off, so `make signoff` builds the same
 databases as the release (see Open work).
@@ -161,8 +161,12 @@ Open work:
   with the slow corner alone, resized 1,311 cells for 4,017 um² (0.3%), an
   estimate on the base's extraction, not routed or signed off.
 - The ECO revision meets 6.94444 ns by 0.033 ns, less than attempt 2's
-  +0.139 ns; the round repairs to a margin of 0.25 ns on its estimates and
-  ended at +0.032 ns on its own extraction.
+  +0.139 ns. The round repairs to a margin of 0.25 ns, but the resizer could
+  not follow the stored routes of 15 nets (RSZ-0074), which the round then
+  holds as they are; one of them, `u_cmac.s3_real[3]`, starts the worst path
+  (to `u_cmac.proj_mac_result_i[38]`), so the round ended at +0.032 ns on
+  its own extraction (`6_eco_round.rpt` of the round). Routing such nets
+  again from a fresh global route before the repair is open.
 
 Known weaknesses of the checks:
 
@@ -200,7 +204,13 @@ Known weaknesses of the checks:
   A_ADDR, A_CLK and the rest), so the nets into the SRAMs are in the antenna
   check and repair like any other net.
 
-## Release 1.0
+## Releases
+
+Each release is one commit and one release run, `make signoff
+SIGNOFF_ARGS=--release` from a clean checkout of it with an empty build
+folder; its record is in `runs/`.
+
+### Release 1.0
 
 Release 1.0 is commit 3edf548. The commits after it change documentation
 only. Its release run is one `make signoff SIGNOFF_ARGS=--release` from a
@@ -229,7 +239,7 @@ Not met or not judged at the release:
   density check; both passed in the whole runs without `--release` of the
   same databases (run17 repair3 and eco2 whole runs).
 
-## Release 1.1
+### Release 1.1
 
 Release 1.1 is commit 3ac0a28. It recovers power and area on the frozen RTL
 and keeps release 1.0's outline, pins, pin order, SRAM placement and power
