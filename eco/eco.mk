@@ -27,6 +27,13 @@ ECO_ROUNDS ?= 1
 # +0.151 ns with it on its own extraction (sign-off's slack check on it:
 # +0.152 ns setup, +0.053 ns hold), against -0.526 ns without.
 ECO_DIODE_HOLD ?= 0
+# 1 routes globally again, before a round from a round's database repairs,
+# the nets whose stored routes miss a pin, which the resizer would otherwise
+# stop on (RSZ-0074) and the round hold as they are (round.tcl). Off in the
+# released flow; an ECO round from release 1.1's repaired base ended at
+# +0.143 ns with it on its own extraction (sign-off's slack check on it:
+# +0.143 ns setup, +0.050 ns hold), against +0.032 ns without.
+ECO_REROUTE_STALE ?= 0
 ECO_CORES ?= $(FLOW_CORES)
 # threads of each round, in order: detailed routing's result follows the
 # thread count, and these are the counts that built the signed-off databases
@@ -83,7 +90,7 @@ eco_orfs = env TMPDIR=/tmp $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Mak
 # stopped there). An empty limit reports
 # the share of the base without holding the round to it.
 define eco_round
-	env ECO_START=$(2) ECO_SLOW_SPEF=$(3) ECO_FAST_SPEF=$(4) CORE_PERIOD=$(5) ECO_BASE=$(7) ECO_ESTIMATE=$(8) ECO_CLOCK_BALANCE=$(10) ECO_DIODE_HOLD=$(ECO_DIODE_HOLD) \
+	env ECO_START=$(2) ECO_SLOW_SPEF=$(3) ECO_FAST_SPEF=$(4) CORE_PERIOD=$(5) ECO_BASE=$(7) ECO_ESTIMATE=$(8) ECO_CLOCK_BALANCE=$(10) ECO_DIODE_HOLD=$(ECO_DIODE_HOLD) ECO_REROUTE_STALE=$(ECO_REROUTE_STALE) \
 		ECO_REPAIR_PASSES=$(ECO_REPAIR_PASSES) ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) \
 		ECO_ANTENNA_ROUNDS=$(ECO_ANTENNA_ROUNDS) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_CAP_MARGIN=$(ECO_CAP_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
 		$(call eco_orfs,$(9)) FLOW_VARIANT=$(1) run RUN_SCRIPT=$(ECO_SCRIPTS)/round.tcl RUN_LOG_NAME_STEM=6_0_eco_round

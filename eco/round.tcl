@@ -154,6 +154,36 @@ if {$::env(ECO_ESTIMATE) eq "global_routing"} {
         }
     }
 } elseif {$::env(ECO_ESTIMATE) eq "placement"} {
+    # A round's database also holds stored routes that miss a pin, and the
+    # resizer stops on them (RSZ-0074), so resize_step holds such nets as
+    # they are: in release 1.1's release run, the ECO round held 15, among
+    # them u_cmac.s3_real[3], where the revision's worst path starts, and
+    # ended at +0.032 ns. With ECO_REROUTE_STALE set to 1, they lose their
+    # wires and are routed globally again first, as in a round from the
+    # flow's database. It is 0 in the released flow.
+    if {$::env(ECO_REROUTE_STALE) == 1} {
+        set unrouted [unrouted_nets]
+        puts "eco: [llength $unrouted] nets whose stored routes miss a pin"
+        foreach name $unrouted {
+            set net [$block findNet $name]
+            if {$net eq "NULL"} {
+                error "eco: net $name of EST-0026 not found"
+            }
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+            $net clearGuides
+        }
+        if {[llength $unrouted] > 0} {
+            log_cmd global_route {*}$::env(GLOBAL_ROUTE_ARGS)
+            set left [unrouted_nets]
+            if {[llength $left] > 0} {
+                error "eco: nets still without a whole global route: $left"
+            }
+        }
+    } elseif {$::env(ECO_REROUTE_STALE) != 0} {
+        error "eco: ECO_REROUTE_STALE is 0 or 1, not $::env(ECO_REROUTE_STALE)"
+    }
     estimate_parasitics -placement
 } else {
     error "eco: ECO_ESTIMATE is global_routing or placement, not $::env(ECO_ESTIMATE)"

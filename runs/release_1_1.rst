@@ -446,3 +446,22 @@ on, the repair rounds would change too, and no release run has used it. Such
 nets, counted on the release run's databases: 15 in the flow's database, 8
 after repair round 1, 7 after round 2, and 5 in the released base and ECO
 revision.
+
+Stale routes (trial)
+~~~~~~~~~~~~~~~~~~~~
+
+The release run's ECO round held 15 nets on RSZ-0074, among them
+``u_cmac.s3_real[3]``, where the revision's worst path starts, and ended at
++0.032 ns. A round from a round's database estimates the nets that it changes
+from placement, but the resizer still follows the stored routes, and some of
+them miss a pin. The round option ``ECO_REROUTE_STALE=1``
+(``eco/round.tcl``) finds those nets as a round from the flow's database does
+(EST-0026 of a global-route estimate), takes their wires and routes them
+globally again before the repairs. The same ECO round from the release run's
+repaired base and its extraction, in a separate work folder at 7 threads,
+re-routed 31 nets, held none, and ended at +0.143 ns of setup on its own
+extraction (0.06% of the base). ``signoff run
+signoff/callington_cov_eco.toml -D round=eco1 --only
+parasitics,slack,electrical,clocks`` on it passed every item: setup
++0.143 ns, hold +0.050 ns. The option is off in the released flow, and the
+repair rounds 2 and 3 would change with it too.

@@ -25,9 +25,9 @@ revisions with their power and area goals, passed every own check on both,
 and exited 0 after 3 hours 23 minutes. The figures in this section and in the
 targets table are release 1.1's, from that run. Release 1.0 is commit 3edf548
 (see Releases, Release 1.0). The commits after 3ac0a28 change documentation,
-renew `runs/signoff.csv` from the release run's databases, and add a repair
-option, `ECO_DIODE_HOLD`, that is off, so `make signoff` builds the same
-databases as the release (see Open work).
+renew `runs/signoff.csv` from the release run's databases, and add two
+repair options, `ECO_DIODE_HOLD` and `ECO_REROUTE_STALE`, that are off, so
+`make signoff` builds the same databases as the release (see Open work).
 
 Base revision (138.24 MHz, 7.23379 ns): signed off. `signoff run
 signoff/callington_cov.toml --release` gives SIGNOFF PASS on the repaired
@@ -165,8 +165,13 @@ Open work:
   not follow the stored routes of 15 nets (RSZ-0074), which the round then
   holds as they are; one of them, `u_cmac.s3_real[3]`, starts the worst path
   (to `u_cmac.proj_mac_result_i[38]`), so the round ended at +0.032 ns on
-  its own extraction (`6_eco_round.rpt` of the round). Routing such nets
-  again from a fresh global route before the repair is open.
+  its own extraction (`6_eco_round.rpt` of the round). `ECO_REROUTE_STALE=1`
+  routes the nets whose stored routes miss a pin globally again before the
+  repair: the same round from the released base with it re-routed 31 nets,
+  held none, and ended at +0.143 ns, which sign-off's slack check confirmed
+  (+0.143 ns setup, +0.050 ns hold, electrical and clocks passing; 0.06% of
+  the base). It is off in the released flow and has not been through a
+  release run.
 
 Known weaknesses of the checks:
 
@@ -315,11 +320,11 @@ Verilog, KLayout and Python 3 with NumPy.
 | `make four-state` | Icarus simulation with the kit's cell and SRAM models: no control output unknown after reset |
 | `make place`, `make cts`, `make route`, `make final` | the flow stages in `build/flow` |
 | `make placed-timing` | setup at the slow corner on the placed database after a scratch repair, at 7.23 and 6.94 ns |
-| `make signoff` | the flow to GDS, the parasitics that `signoff` extracts from it and the routed repair stage; then side by side `signoff run signoff/callington_cov.toml` on the repaired database in both modes and corners with the own checks on its netlist and extracted parasitics, and the ECO rounds, `signoff run signoff/callington_cov_eco.toml` and the own checks on the ECO revision (about four hours here); `SIGNOFF_ARGS=--release` judges both by the release bars, `SIGNOFF_ARGS=--record` writes `runs/signoff.csv`; it ends with the round table (`make round-table`, each repair and ECO round's verdict and figures from sign-off's reports) |
+| `make signoff` | the flow to GDS, the parasitics that `signoff` extracts from it and the routed repair stage; then side by side `signoff run signoff/callington_cov.toml` on the repaired database in both modes and corners with the own checks on its netlist and extracted parasitics, and the ECO rounds, `signoff run signoff/callington_cov_eco.toml` and the own checks on the ECO revision (3 hours 23 minutes in release 1.1's release run); `SIGNOFF_ARGS=--release` judges both by the release bars, `SIGNOFF_ARGS=--record` writes `runs/signoff.csv`; it ends with the round table (`make round-table`, each repair and ECO round's verdict and figures from sign-off's reports) |
 | `make breakdown` | power and area of the repaired base by cause from its whole sign-off run (`runs/release_1_1_breakdown.rst`) |
 | `make scan-shift` | shifts a pattern through every scan chain of the final netlist (Verilator, cells from Liberty) |
-| `make repair` | the routed repair stage in three rounds (`REPAIR_ROUNDS`): design repair to half the slew limit, setup (to a margin of 0.25 ns) and hold repair at 7.23 ns with the changed nets estimated per corner as the extraction scales them, buffers for pins over or within 2 fF of a limit, clock fixes, incremental routing, antenna repair and fill, and the round's own figures on its extraction by corner; round 1 (`make repair1`, variant `repair1`) on the parasitics that `signoff` extracted from the base, rounds 2 and 3 (`repair2`, `repair3`) on those that it extracts from the round before; the last is copied to the variant `repair` |
-| `make eco` | the ECO rounds at 6.94444 ns (`ECO_ROUNDS`, default 1; see `eco/eco.mk` for why one): round 1 from the repaired base on `signoff`'s extraction of it, each round before the last signed off whole with `signoff run signoff/callington_cov_eco.toml -D round=ecoN` and the next round started from that run's extraction, with the instances added or moved counted against the base (at most 4%); each repair and ECO round runs at the thread count that built the signed-off database (`REPAIR_ROUND_CORES` 7 7 8, `ECO_ROUND_CORES` 7), since detailed routing's result follows it |
+| `make repair` | the routed repair stage in three rounds (`REPAIR_ROUNDS`): design repair to half the slew limit, setup (to a margin of 0.25 ns) and hold repair at 7.23 ns with the changed nets estimated per corner as the extraction scales them, buffers for pins over or within 2 fF of a limit, clock fixes and the balancing of the clock arrivals, incremental routing, antenna repair and fill, and the round's own figures on its extraction by corner; round 1 (`make repair1`, variant `repair1`) on the parasitics that `signoff` extracted from the base, rounds 2 and 3 (`repair2`, `repair3`) on those that it extracts from the round before; the last is copied to the variant `repair` |
+| `make eco` | the ECO rounds at 6.94444 ns (`ECO_ROUNDS`, default 1; see `eco/eco.mk` for why one): round 1 from the repaired base on `signoff`'s extraction of it, each round before the last signed off whole with `signoff run signoff/callington_cov_eco.toml -D round=ecoN` and the next round started from that run's extraction, with the instances added or moved counted against the base (at most 4%); each repair and ECO round runs at the thread count that built the signed-off database (`REPAIR_ROUND_CORES` 7 7 8, `ECO_ROUND_CORES` 7), since detailed routing's result follows it; `ECO_DIODE_HOLD=1` holds nets that exceed the fanout limit only by their antenna diodes during each round's design repair, and `ECO_REROUTE_STALE=1` routes globally again the nets whose stored routes miss a pin before a round from a round's database repairs (both off by default and in the release; see Open work) |
 | `make handoff` | the hand-off views of both revisions under `build/handoff` (`doc/integration.rst`, Hand-off views); `make handoff-base` for the base alone |
 | `make formal` | the proofs that the surviving mutants change no port of their unit (SymbiYosys, z3), each also run once on a mutation that must fail |
 | `make check-targets` | the targets that `signoff` does not measure: utilization, the SRAM clock offset, clock skew and insertion delay at the port registers, clock slew at every corner |
