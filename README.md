@@ -305,12 +305,10 @@ it ran on each revision with that run's extraction.
 
 Not judged at the release: a release of over 10,000 cells leaves out the
 kit's extra DRC rules and the density check. `signoff run ... --only drc`
-without `--release` on both of the release run's databases was started after
-it (03:00 UTC) and had not finished when this was written (one deck of the
-extra rules still running after 1 hour 55 minutes on each), so those rules
-are unjudged on release 1.1's databases. Attempt 2's base, which differs
-from the release by its repair rounds, passed them in its whole run without
-`--release` (`runs/release_1_1.rst`, attempt 2, Record).
+without `--release` on both of the release run's databases (03:00 to 05:06
+UTC, `-j 4` and `-j 3`) passed with the extra rules, 862 KLayout rules against
+the release's 590, with the GDS against the database; it did not check
+density either, so density stays unjudged on release 1.1's databases.
 
 ## Tools
 

@@ -80,6 +80,7 @@ something have a record beside this table.
 | release 1.1 record, attempt 3 | attempt 3's databases, second checkout of 3ac0a28 | `signoff run ... -j 4 --record` (base) and `-j 8 --record` (ECO) with every check but DRC, one after the other: 28 and 29 passed, record written | +0.282 | 0 | +0.051 | - | - | 1,275,576 | `release_1_1.rst` |
 | diode hold trial | attempt 2's ECO round 1, a second ECO round with `ECO_DIODE_HOLD=1`, 7 threads | 4 nets held during the design repair; round end +0.151 ns on its own extraction; `signoff run --only parasitics,slack,electrical,clocks` (ECO configuration, `-D round=eco2`): all pass, setup +0.152 ns, hold +0.053 ns (attempt 2's round 2 without it: -0.526 ns) | +0.152 | 0 | +0.053 | - | - | - | `release_1_1.rst` |
 | stale routes trial | the release run's repaired base, ECO round 1 with `ECO_REROUTE_STALE=1`, 7 threads | 31 nets routed globally again, none held on RSZ-0074 (the release run's round: 15 held); round end +0.143 ns; `signoff run --only parasitics,slack,electrical,clocks` (`-D round=eco1`): all pass, setup +0.143 ns, hold +0.050 ns; 0.06% of the base | +0.143 | 0 | +0.050 | - | - | - | `release_1_1.rst` |
+| release 1.1 extra DRC | the release run's databases, second checkout of 3ac0a28 | `signoff run ... --only drc` without `--release`, base `-j 4` and ECO `-j 3`, 03:00 to 05:06: both pass, 862 KLayout rules, GDS against the database; density not checked | - | - | - | - | 0 | - | `release_1_1.rst` |
 | ci | landed RTL | global placement, early sign-off, floorplan check | - | - | - | - | - | - | `run2_pipelined_placement.rst` |
 
 `signoff.csv` holds the main figures of release 1.1's databases, written by
