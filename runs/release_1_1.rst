@@ -421,8 +421,11 @@ release run's databases in a second checkout of 3ac0a28 that reads the same
 build folder: ``signoff run signoff/callington_cov.toml -j 4 --record --only``
 with every check but DRC (02:32 to 02:58; 28 checks passed, none failed), and
 then ``signoff run signoff/callington_cov_eco.toml -j 8 --record --only`` with
-the same checks (to 03:13; 29 passed, none failed). DRC records no figure. The
-figures written equal those of the release run's whole runs (setup +0.282167
+the same checks (to 03:13; 29 passed, none failed). DRC records no figure.
+The extra DRC rules that a release leaves out were run alone without
+``--release`` on both databases (``signoff run ... --only drc``, 03:00 to
+05:06): both passed, 862 KLayout rules with the GDS against the database;
+density was not checked. The figures written equal those of the release run's whole runs (setup +0.282167
 and +0.032803 ns, power 124.723 and 129.919 mW). The release run's own
 record check had passed 17 of 17 items on both revisions against attempt 2's
 figures.
