@@ -585,14 +585,20 @@ round's figures. Nothing was run for the review.
        measured after insertion, so a branch can stay up to 0.78 ns before
        the latest register and the 0.8 ns spread is not met by construction.
      - high
-     - open: round to the nearest step and time the branch again after each
-       buffer
-     - ``make check-targets`` on each round's extraction
+     - Since release 1.2 each branch gets the nearest whole number of steps
+       that keeps its latest register at or before the latest arrival. The
+       padded branches are then timed again, and one still more than half a
+       step early gets one more buffer. The round prints the spread and mean
+       that it measures after padding.
+     - ``make check-targets`` on each round's extraction; the padding lines
+       of each repair round's log
    * - E2
      - Balancing only adds delay, and the mean insertion delay (at most
        3.0 ns) is not watched while it pads.
      - medium
-     - open: stop padding where the mean would pass 2.9 ns
+     - Since release 1.2 the branches are padded earliest first, and a branch
+       whose padding would take the mean of the latest arrivals past 2.9 ns
+       is left as it is and reported.
      - ``make check-targets``, insertion rows at every corner
    * - E3
      - The SDC takes each port's reference register from the arrivals before
@@ -649,3 +655,129 @@ round's figures. Nothing was run for the review.
      - low
      - Each rule is stated once in :doc:`plan`, Clock tree and Timing budget.
      - :doc:`plan`
+
+Review of release 1.1
+---------------------
+
+Release 1.1 (commit 3ac0a28) was reviewed with its release run before spare
+cells and metal fixes were added in release 1.2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R6
+     - The base has no spare cells, so a fix found after the masks are made
+       needs every mask again.
+     - high
+     - Spare sets are placed after global placement (:doc:`plan`, Spare
+       cells), and a functional change is made on both signed-off revisions
+       by reconnecting them on Metal1 to Metal3 alone
+       (``eco/metal/patch.py``).
+     - the metal-fix configurations ``callington_cov_metal`` and
+       ``callington_cov_eco_metal``, whose ``[frozen]`` table holds
+       ``base_layers`` and every layer from Via3 up
+   * - R7
+     - The ECO revision meets 6.94444 ns by 0.033 ns. Its round held 15 nets
+       whose stored routes missed a pin, one of them at the start of the worst
+       path, and the fix (``ECO_REROUTE_STALE``, +0.143 ns on the same round)
+       was off in the released flow, as was ``ECO_DIODE_HOLD``.
+     - medium
+     - Both options are on in ``eco/eco.mk`` since release 1.2.
+     - the ECO revision's whole sign-off run in the release 1.2 run
+   * - R8
+     - The chip cannot test the ten SRAMs. Their BIST inputs are tied
+       inactive inside the block, and no port or register reaches them or
+       reads their outputs directly, so a production memory test needs a
+       change of ports or RTL.
+     - medium
+     - open: not for release 1.2, whose RTL is frozen. A chip that must test
+       the SRAMs needs the BIST ports brought out (or a test mode that maps
+       each SRAM's address, data and enables to ports).
+     - open; README (Known weaknesses) and :doc:`integration` (Known misses)
+   * - R9
+     - The balancing's findings E1 and E2 bear directly on a base that is
+       built again with spares in its rows.
+     - medium
+     - E1 and E2 are closed in ``eco/clock_balance.tcl`` (see their rows).
+     - the repair rounds of the release 1.2 base and their
+       ``make check-targets``
+   * - R10
+     - The README called density "unjudged" on the release databases, as if
+       a check were missing.
+     - low
+     - Sign-off judges the kit's density rules only for a filled chip, and
+       the block is delivered without metal fill. Fill and density belong to
+       the chip. The README and :doc:`integration` say so and give the
+       block's metal use.
+     - README; :doc:`integration` (Hand-off views)
+
+Review of the spare cells
+-------------------------
+
+The section Spare cells of :doc:`plan` and ``flow/scripts/spares.tcl`` were
+reviewed with the requirements before the base was built again. The reviewer
+read the first trial of the script on release 1.1's global placement, the
+synthesized netlist and the release 1.1 base, and ran no flow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The script set ``dont_touch`` before anything connected the spares'
+       supplies, so ``global_connect`` skipped them (ODB-0383) and the
+       placement check stopped the flow on 3,264 unconnected supply pins.
+     - high
+     - ``global_connect`` runs before ``dont_touch`` is set, and
+       ``3_spares.rpt`` counts spare supply pins without a net.
+     - the flow's placement check (CI's ``make place``); sign-off's grid and
+       lvs checks on the base
+   * - S2
+     - The plan did not say which of several equal nets a new gate taps. On
+       the release 1.1 base ``hwdata[25]`` reaches the AHB registers through
+       three delay cells and ``hwdata[24]`` and ``hwdata[26]`` through two, and
+       the SWEEPS fix makes new paths from them into ``write_sweeps``. A gate
+       on the port side of a chain would lose 0.6 to 0.9 ns of hold delay
+       against a hold margin of 0.051 ns.
+     - medium
+     - The patch takes the equal net behind the most buffer and delay
+       stages, within 300 um of the changed registers (:doc:`plan`, Spare
+       cells).
+     - the hold check of both metal-fix configurations' whole runs
+   * - S3
+     - The 200 um grid put 21 of 96 sets (3,316 um²) in the SRAM channels'
+       partial blockages, 8 sets served tiles of 2 to 8 registers, the
+       control rule gave a second set for a single ``run_*`` register, and the
+       AHB tile's second set stood at the centre of all 204 registers of the
+       tile, 30 to 90 um from the AHB registers.
+     - medium
+     - Registers in the channels count for nothing, tiles below 32 registers
+       join the nearest full tile, and a second set needs 16 control
+       registers and stands at their centre. A centre in a channel or on an
+       SRAM moves to the nearest register.
+     - ``3_spares.rpt`` (68 sets, two with a second set, on release 1.1's
+       placement)
+   * - S4
+     - The plan's example of a tie cell for a changed IDENT bit is wrong,
+       since synthesis folds IDENT into the read multiplexer, and the first
+       fix needs three inverters where a set had two.
+     - low
+     - The plan records the worked case. A set now holds four inverters and
+       two each of AOI and OAI.
+     - :doc:`plan`, Spare cells; the patch reports of both metal fixes
+   * - S5
+     - The plan gave 16 cells a set where there were 17.
+     - low
+     - The table gives the new set's 22 cells.
+     - ``3_spares.rpt``

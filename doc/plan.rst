@@ -561,6 +561,142 @@ removed. Ties that drive a port keep their own cell. On the candidate
 placements this left 1,437 ``sg13g2_tiehi`` and 180 ``sg13g2_tielo`` for
 10,234 loads, 62,600 um² less.
 
+Spare cells
+~~~~~~~~~~~
+
+The base carries spare gates, so that a functional fix found after its masks
+are made can be built by reconnecting them on Metal1 to Metal3 and Via1 and
+Via2 alone, five masks instead of every one. A spare set holds the gates that
+a control fix usually needs: inverters, NAND and NOR for any two-input
+function, AOI and OAI for a gated term, a multiplexer for a new selection, an
+XOR for a changed polarity or compare, a buffer that can drive a long net, a
+delay cell for a hold miss on a new path, and a free tie cell of each kind
+for a new constant input. The shared tie cells are held to eight loads, so a
+new constant needs a tie cell of its own nearby.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Per set
+     - Area per set (um²)
+     - Leakage per set, typical (pW)
+   * - ``sg13g2_inv_1``
+     - 4
+     - 21.8
+     - 252
+   * - ``sg13g2_nand2_1``
+     - 2
+     - 14.5
+     - 162
+   * - ``sg13g2_nor2_1``
+     - 2
+     - 14.5
+     - 166
+   * - ``sg13g2_a21oi_1``
+     - 2
+     - 18.1
+     - 229
+   * - ``sg13g2_o21ai_1``
+     - 2
+     - 18.1
+     - 253
+   * - ``sg13g2_mux2_1``
+     - 1
+     - 18.1
+     - 246
+   * - ``sg13g2_xor2_1``
+     - 1
+     - 14.5
+     - 185
+   * - ``sg13g2_buf_4``
+     - 1
+     - 14.5
+     - 337
+   * - ``sg13g2_dlygate4sd3_1``
+     - 1
+     - 16.3
+     - 400
+   * - ``sg13g2_tiehi``, ``sg13g2_tielo``, output open
+     - 1 each
+     - 14.5
+     - 116
+   * - ``sg13g2_tielo`` on the set's inputs
+     - 4
+     - 29.0
+     - 231
+   * - Set
+     - 22
+     - 194.1
+     - 2,577
+
+The mix was checked on the first fix that the spares carry (IDENT reads
+0x434F_0101 and a CONFIG.SWEEPS write of 0 stores 6, :doc:`interface`).
+Synthesis folds IDENT into the read multiplexer, so no tie cell serves it.
+Bit 0 of the read data becomes the old next state OR a load of index 3, and
+SWEEPS changes ``write_sweeps`` and the forwarding of ``hrdata[26:24]`` after a
+CONFIG write. Mapped onto the spare types, the patch takes about 15 gates,
+seven of them inverters and four OAI, which two sets hold.
+
+The 31 inputs of a set are tied low by four tie cells of the set's own,
+eight loads each at most, and every output is left open. The sets are placed
+by a flow script after global placement (``flow/scripts/spares.tcl``). The
+core is cut into tiles of 200 um, and every tile with at least 32 registers
+gets one set at the centre of its registers. A tile with fewer registers
+joins the nearest tile that has enough, so that no set serves a handful of
+registers. A tile with at least 16 registers of the AHB-Lite slave, the
+configuration crossing, the reset synchronizers or the run control gets a
+second set at the centre of those registers, because fixes collect in
+control logic. Registers in the SRAM channels' partial blockages are left
+out, since the channels are kept for the SRAMs' capture and launch registers,
+and a centre that falls in a channel or on an SRAM moves to the nearest
+register. Detailed placement then legalizes the sets with everything else.
+
+On the placement of release 1.1 the rule gives 68 sets (66 tiles, two with a
+second set) and 13,202 um², 1.12% of the standard cells at global placement
+and about 1.0% of the routed base, against a limit of 1.5% of the base's
+standard-cell area. Before legalization, half of the registers outside the
+channels lie within 87 um of a set, 95% within 153 um and every one within
+293 um, Manhattan. At 300 um of Metal2 and Metal3 a new net costs well under
+0.2 ns, which a control fix on ``hclk`` (20 ns) never misses and a fix on
+``core_clk`` must be checked for.
+
+Spare cells are named ``spare_SET_CELL_COPY`` (``spare_12_nand2_1_0``) and
+their tie nets ``spare_SET_tie_INDEX``, so that a patch finds the free ones by
+query: a free spare has every input on a spare tie net and no output net.
+Cells and tie nets are ``dont_touch``, so that the resizer, the clock tree,
+the repair rounds and the ECO rounds keep them as they are. Their supplies
+are connected before ``dont_touch`` is set, because ``global_connect`` skips
+such cells. The flow reports the inventory by type, area and reach
+(``3_spares.rpt``), and the patch reports the free spares before and after.
+
+Spares cost leakage only, about 0.18 uW at the typical corner for all 68
+sets, since every input is held. Their area comes out of the margin under
+the 1,300,000 um² budget.
+
+No spare flip-flop is placed. A ``dont_touch`` flip-flop stops the tree
+builder (ODB-0370), and a free one would be clocked, balanced and scanned as
+a real register or left off the tree, where a fix could not use it without
+a change to the tree that a metal fix cannot balance. A fix that needs a new
+register therefore needs a base-layer change.
+
+A metal fix synthesizes the patched RTL with the flow's own synthesis and
+simulates both netlists on the same random values of ports, registers and
+SRAM outputs (8,192 patterns). The registers, clock gates, SRAM inputs and
+ports whose values differ have changed. At each changed register the old
+next state is kept and combined with the difference, which is built from at
+most three nets of the signed-off netlist near it and one gate
+(``eco/metal/cones.py``). A register whose difference cannot be built so
+takes the patched netlist's cone, cut at nets that the signed-off netlist
+already has. The new gates are mapped onto the spare types alone and placed
+on the nearest free spare of each type. Of several equal nets, the one with
+the most buffer and delay stages from its source is taken, so that a new
+path keeps the hold delay that the base needed, and a net with wiring on
+Via3 or above is never taken. Only the changed nets are routed, on Metal2
+and Metal3, in a scratch copy in which every other net near them is held as
+special wiring (``eco/metal/patch.py``). Sign-off's equivalence check then
+proves the result against the patched RTL's synthesis.
+
 Budgets
 ~~~~~~~
 
