@@ -22,18 +22,18 @@ ECO_BASE_PARASITICS ?= $(ECO_BASE_EXTRACTION)/parasitics
 # sg13g2_buf_1, which then drove 190 to 240 fF once routed.
 ECO_ROUNDS ?= 1
 # 1 holds nets that exceed the fanout limit only by their antenna diodes
-# while a round's design repair runs (round.tcl). Off in the released flow; a
-# trial of ECO round 2 from release 1.1's second release run ended at
-# +0.151 ns with it on its own extraction (sign-off's slack check on it:
-# +0.152 ns setup, +0.053 ns hold), against -0.526 ns without.
-ECO_DIODE_HOLD ?= 0
+# while a round's design repair runs (round.tcl). A trial of ECO round 2 from
+# release 1.1's second release run ended at +0.151 ns with it on its own
+# extraction (sign-off's slack check on it: +0.152 ns setup, +0.053 ns hold),
+# against -0.526 ns without. On since release 1.2.
+ECO_DIODE_HOLD ?= 1
 # 1 routes globally again, before a round from a round's database repairs,
 # the nets whose stored routes miss a pin, which the resizer would otherwise
-# stop on (RSZ-0074) and the round hold as they are (round.tcl). Off in the
-# released flow; an ECO round from release 1.1's repaired base ended at
-# +0.143 ns with it on its own extraction (sign-off's slack check on it:
-# +0.143 ns setup, +0.050 ns hold), against +0.032 ns without.
-ECO_REROUTE_STALE ?= 0
+# stop on (RSZ-0074) and the round hold as they are (round.tcl). An ECO round
+# from release 1.1's repaired base ended at +0.143 ns with it on its own
+# extraction (sign-off's slack check on it: +0.143 ns setup, +0.050 ns hold),
+# against +0.032 ns without. On since release 1.2.
+ECO_REROUTE_STALE ?= 1
 ECO_CORES ?= $(FLOW_CORES)
 # threads of each round, in order: detailed routing's result follows the
 # thread count, and these are the counts that built the signed-off databases
