@@ -215,7 +215,7 @@ Registers
    * - 0x0C
      - IDENT
      - read only
-     - 0x434F_0100
+     - see below
 
 CONTROL
 ~~~~~~~
@@ -259,7 +259,9 @@ CONFIG
      - Interferer count k, 0 to 2. A write of 3 stores 2.
    * - 26:24
      - SWEEPS
-     - Sweep limit, 1 to 6. A write of 0 stores 1 and a write of 7 stores 6.
+     - Sweep limit, 1 to 6. Writes of 1 to 6 are stored as written and a write
+       of 7 stores 6. A write of 0 stores 1 on the base layers and 6 in the
+       metal-fix revision.
    * - others
      - reserved
      - Read as 0
@@ -308,6 +310,24 @@ STATUS
 
 Status from the core crosses to the ``hclk`` domain through a four-phase
 handshake and lags the core by a few cycles of each clock.
+
+IDENT
+~~~~~
+
+IDENT tells the layout revisions apart. The base and ECO revisions share
+their base layers and read the same value. Each of them also exists as a
+metal-fix revision, which differs from the base layers only in IDENT and in the
+value that a SWEEPS write of 0 stores.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - IDENT
+   * - Base layers (base and ECO revision)
+     - 0x434F_0100
+   * - Metal-fix revision (of either)
+     - 0x434F_0101
 
 Operation
 ---------

@@ -1,0 +1,418 @@
+"""Metal-only patch of a routed database on its spare cells (openroad -python).
+
+The gates of the mapped patch are placed on the nearest free spares of their
+types, which are reconnected. Only the nets whose pins change are routed
+again, on Metal2 and Metal3, in a scratch copy read from DEF in which every
+other net near them is held as special wiring and the rest of the block is
+left out. Their new wiring is then copied into the database, so that no other
+wire, cell or layer changes.
+"""
+
+import argparse
+import json
+import re
+import sys
+
+import odb
+from openroad import Design, Tech
+
+parser = argparse.ArgumentParser()
+parser.add_argument('--db', required=True, help='signed-off routed database')
+parser.add_argument('--patch', required=True, help='mapped patch from cones.py')
+parser.add_argument('--lef', nargs='+', required=True)
+parser.add_argument('--out', required=True, help='patched database')
+parser.add_argument('--def-out', required=True, help='scratch DEF, written next to the result')
+parser.add_argument('--report', required=True)
+parser.add_argument('--threads', type=int, default=4)
+parser.add_argument('--margin', type=float, default=40.0, help='um kept around the changed nets')
+parser.add_argument('--reach', type=float, default=300.0, help='um from the points within which inputs are sought')
+parser.add_argument('--held-layers', nargs='+',
+                    default=['Via3', 'Metal4', 'Via4', 'Metal5', 'TopVia1', 'TopMetal1', 'TopVia2', 'TopMetal2'])
+arguments = parser.parse_args()
+
+report_lines = []
+
+
+def report(line):
+    print(line)
+    report_lines.append(line)
+
+
+def fail(message):
+    report('error: ' + message)
+    open(arguments.report, 'w').write('\n'.join(report_lines) + '\n')
+    sys.exit(1)
+
+
+patch = json.load(open(arguments.patch))
+database = odb.dbDatabase.create()
+odb.read_db(database, arguments.db)
+block = database.getChip().getBlock()
+tech = database.getTech()
+dbu = block.getDbUnitsPerMicron()
+report('metal patch of %s' % arguments.db)
+
+
+def find_net(name):
+    for candidate in (name, name.replace('\\[', '[').replace('\\]', ']'),
+                      name.replace('[', '\\[').replace(']', '\\]')):
+        net = block.findNet(candidate)
+        if net is not None:
+            return net
+    return None
+
+
+def wire_layers(net):
+    layers = set()
+    wire = net.getWire()
+    if wire is None:
+        return layers
+    paths = odb.dbWirePathItr()
+    paths.begin(wire)
+    path = odb.dbWirePath()
+    while paths.getNextPath(path):
+        shape = odb.dbWirePathShape()
+        while paths.getNextShape(shape):
+            if shape.shape.isVia():
+                via = shape.shape.getTechVia() or shape.shape.getVia()
+                for box in via.getBoxes():
+                    if box.getTechLayer() is not None:
+                        layers.add(box.getTechLayer().getName())
+            else:
+                layers.add(shape.shape.getTechLayer().getName())
+    return layers
+
+
+def net_box(net, grow=0):
+    boxes = [iterm.getBBox() for iterm in net.getITerms()] + [bterm.getBBox() for bterm in net.getBTerms()]
+    if not boxes:
+        return None
+    return odb.Rect(min(box.xMin() for box in boxes) - grow, min(box.yMin() for box in boxes) - grow,
+                    max(box.xMax() for box in boxes) + grow, max(box.yMax() for box in boxes) + grow)
+
+
+def centre(box):
+    return ((box.xMin() + box.xMax()) // 2, (box.yMin() + box.yMax()) // 2)
+
+
+# points of the patch
+points = {}
+for item in patch['changed']:
+    instance_name, pin = item['point'].split(' ')
+    instance = block.findInst(instance_name)
+    if instance is None:
+        fail('point %s not found' % item['point'])
+    iterm = instance.findITerm(pin)
+    points[item['port']] = iterm
+target = [sum(centre(iterm.getBBox())[axis] for iterm in points.values()) // len(points) for axis in (0, 1)]
+report('points: %d, centred at (%.1f, %.1f) um' % (len(points), target[0] / dbu, target[1] / dbu))
+
+# free spares by type
+spare_name = re.compile(r'^spare_(\d+)_(.+)_(\d+)$')
+free = {}
+for instance in block.getInsts():
+    match = spare_name.match(instance.getName())
+    if not match:
+        continue
+    master = instance.getMaster().getName()
+    outputs = [iterm for iterm in instance.getITerms() if iterm.isOutputSignal()]
+    inputs = [iterm for iterm in instance.getITerms() if iterm.isInputSignal()]
+    if any(iterm.getNet() is not None for iterm in outputs):
+        continue
+    if any(iterm.getNet() is None or not iterm.getNet().getName().startswith('spare_') for iterm in inputs):
+        continue
+    free.setdefault(master, []).append(instance)
+report('free spares before: ' + ', '.join('%s %d' % (master, len(insts)) for master, insts in sorted(free.items())))
+
+# the patch's inputs on layout nets below Via3
+# Of several equal nets, the one behind the most buffer and delay stages is
+# taken, so that a new path keeps the hold delay that the base put on the old
+# one, and among those the nearest. Nets farther than --reach from the points
+# are taken only when no nearer one qualifies.
+
+
+def stages(net):
+    score = 0
+    for _ in range(32):
+        driver = next((iterm for iterm in net.getITerms() if iterm.isOutputSignal()), None)
+        if driver is None:
+            break
+        master = driver.getInst().getMaster().getName()
+        if master.startswith('sg13g2_dlygate') or master.startswith('sg13g2_dlyb'):
+            score += 3
+        elif master.startswith('sg13g2_buf_'):
+            score += 1
+        else:
+            break
+        source = driver.getInst().findITerm('A')
+        if source is None or source.getNet() is None:
+            break
+        net = source.getNet()
+    return score
+
+
+reach = int(arguments.reach * dbu)
+inputs = {}
+for name, entry in sorted(patch['inputs'].items()):
+    choices = []
+    for candidate in entry['nets']:
+        net = find_net(candidate)
+        if net is None or net.isSpecial() or net.getSigType() in ('POWER', 'GROUND', 'CLOCK'):
+            continue
+        if net.getWire() is None or wire_layers(net) & set(arguments.held_layers):
+            continue
+        box = net_box(net)
+        if box is None:
+            continue
+        x, y = centre(box)
+        distance = abs(x - target[0]) + abs(y - target[1])
+        choices.append((distance > reach, -stages(net), distance, net.getName(), net))
+    if not choices:
+        fail('input %s: none of %s is routed below Via3' % (name, ' '.join(entry['nets'][:8])))
+    far, score, distance, _, net = min(choices)
+    inputs[name] = net
+    report('input %s on net %s, %d buffer and delay weight, %.1f um from the points (%d choices)'
+           % (name, net.getName(), -score, distance / dbu, len(entry['nets'])))
+
+# spares for the gates, nearest to the points that each gate feeds
+gates = patch['gates']
+signal_of = {}
+for gate in gates:
+    for pin, signal in gate['pins'].items():
+        signal_of.setdefault(signal, []).append((gate['name'], pin))
+driven_by = {}
+for gate in gates:
+    master = database.findMaster(gate['cell'])
+    for mterm in master.getMTerms():
+        if mterm.getIoType() == 'OUTPUT' and mterm.getName() in gate['pins']:
+            driven_by[gate['pins'][mterm.getName()]] = gate['name']
+
+used = {}
+changed_nets = set()
+new_nets = {}
+for gate in gates:
+    candidates = free.get(gate['cell'], [])
+    if not candidates:
+        fail('no free %s for gate %s' % (gate['cell'], gate['name']))
+    spare = min(candidates, key=lambda instance: abs(instance.getLocation()[0] - target[0])
+                + abs(instance.getLocation()[1] - target[1]))
+    candidates.remove(spare)
+    used[gate['name']] = spare
+
+# reconnection
+for gate in gates:
+    spare = used[gate['name']]
+    spare.setDoNotTouch(False)
+    for pin, signal in sorted(gate['pins'].items()):
+        iterm = spare.findITerm(pin)
+        old = iterm.getNet()
+        if old is not None:
+            old.setDoNotTouch(False)
+            changed_nets.add(old.getName())
+            iterm.disconnect()
+        if signal in inputs:
+            net = inputs[signal]
+        elif signal in ("1'b0", "1'b1"):
+            fail('a constant input reached gate %s' % gate['name'])
+        else:
+            if signal not in new_nets:
+                new_nets[signal] = odb.dbNet.create(block, 'metal_fix_%s' % re.sub(r'\W', '_', signal))
+            net = new_nets[signal]
+        iterm.connect(net)
+        changed_nets.add(net.getName())
+    spare.setDoNotTouch(True)
+
+for port, iterm in sorted(points.items()):
+    old = iterm.getNet()
+    source = port
+    for target_signal, source_signal in patch.get('assigns', []):
+        if target_signal == port:
+            source = source_signal
+    if source in inputs:
+        net = inputs[source]
+    elif source in new_nets:
+        net = new_nets[source]
+    else:
+        fail('point %s has no driver in the patch' % port)
+    changed_nets.add(old.getName())
+    iterm.disconnect()
+    iterm.connect(net)
+    changed_nets.add(net.getName())
+    report('point %s/%s: %s -> %s' % (iterm.getInst().getName(), iterm.getMTerm().getName(),
+                                       old.getName(), net.getName()))
+
+for name, spare in sorted(used.items(), key=lambda item: item[1].getName()):
+    x, y = spare.getLocation()
+    report('spare %s for %s at (%.1f, %.1f) um, %.1f um from the points' % (
+        spare.getName(), name, x / dbu, y / dbu, (abs(x - target[0]) + abs(y - target[1])) / dbu))
+
+# wires of the changed nets must lie below Via3, and go
+for name in sorted(changed_nets):
+    net = block.findNet(name)
+    held = wire_layers(net) & set(arguments.held_layers)
+    if held:
+        fail('changed net %s has wiring on %s' % (name, ' '.join(sorted(held))))
+    if net.getWire() is not None:
+        odb.dbWire.destroy(net.getWire())
+report('changed nets: %d (%d new)' % (len(changed_nets), len(new_nets)))
+odb.write_def(block, arguments.def_out)
+
+# The DEF reader refuses the partial placement blockages that odb writes,
+# and routing needs none, so the scratch copy goes without them.
+text = open(arguments.def_out).read()
+text = re.sub(r'\nBLOCKAGES \d+ ;.*?\nEND BLOCKAGES\n', '\n', text, flags=re.S)
+open(arguments.def_out, 'w').write(text)
+
+# scratch copy: the changed nets and, held as special wiring, every net
+# within the margin of them
+scratch_tech = Tech()
+for lef in arguments.lef:
+    scratch_tech.readLef(lef)
+design = Design(scratch_tech)
+design.readDef(arguments.def_out)
+scratch = design.getBlock()
+margin = int(arguments.margin * dbu)
+boxes = []
+for name in changed_nets:
+    for iterm in scratch.findNet(name).getITerms():
+        boxes.append(iterm.getInst().getBBox())
+window = (min(box.xMin() for box in boxes) - margin, min(box.yMin() for box in boxes) - margin,
+          max(box.xMax() for box in boxes) + margin, max(box.yMax() for box in boxes) + margin)
+report('routing window (%.1f, %.1f) to (%.1f, %.1f) um' % tuple(value / dbu for value in window))
+
+
+def inside(box):
+    return box.xMax() >= window[0] and box.xMin() <= window[2] and box.yMax() >= window[1] and box.yMin() <= window[3]
+
+
+# A held net is taken by its pins and 20 um around them, since odb gives no
+# box of a wire.
+held = 0
+removed = 0
+for net in list(scratch.getNets()):
+    if net.getName() in changed_nets or net.isSpecial():
+        continue
+    wire = net.getWire()
+    box = net_box(net, int(20 * dbu))
+    if wire is None or box is None or not inside(box):
+        odb.dbNet.destroy(net)
+        removed += 1
+        continue
+    swire = odb.dbSWire.create(net, 'ROUTED')
+    paths = odb.dbWirePathItr()
+    paths.begin(wire)
+    path = odb.dbWirePath()
+    while paths.getNextPath(path):
+        shape = odb.dbWirePathShape()
+        while paths.getNextShape(shape):
+            item = shape.shape
+            if item.isVia():
+                x, y = item.getViaXY()
+                if item.getTechVia() is not None:
+                    odb.dbSBox.create(swire, item.getTechVia(), x, y, 'NONE')
+                else:
+                    odb.dbSBox.create(swire, item.getVia(), x, y, 'NONE')
+            else:
+                odb.dbSBox.create(swire, item.getTechLayer(), item.xMin(), item.yMin(),
+                                  item.xMax(), item.yMax(), 'NONE')
+    odb.dbWire.destroy(wire)
+    net.setSpecial()
+    held += 1
+kept = 0
+for instance in list(scratch.getInsts()):
+    if inside(instance.getBBox()):
+        kept += 1
+    else:
+        odb.dbInst.destroy(instance)
+report('scratch copy: %d nets held as special wiring, %d left out, %d instances kept' % (held, removed, kept))
+
+
+
+def run(command):
+    if design.evalTclString('catch {%s} message' % command) != '0':
+        fail('%s: %s' % (command.split()[0], design.evalTclString('set message')))
+
+
+run('set_thread_count %d' % arguments.threads)
+run('set_routing_layers -signal Metal2-Metal3')
+run('global_route -allow_congestion')
+run('detailed_route -droute_end_iter 30 -verbose 0')
+violations = int(design.evalTclString('detailed_route_num_drvs'))
+report('detailed routing of the changed nets: %d violations' % violations)
+if violations:
+    fail('the changed nets did not route clean')
+
+# the new wiring into the database
+decoder_ops = odb.dbWireDecoder
+
+
+def copy_wire(source_net, target_net):
+    source = source_net.getWire()
+    if source is None:
+        fail('net %s was not routed' % source_net.getName())
+    wire = odb.dbWire.create(target_net)
+    decoder = odb.dbWireDecoder()
+    decoder.begin(source)
+    encoder = odb.dbWireEncoder()
+    encoder.begin(wire)
+    junctions = {}
+    layers = set()
+    operation = decoder.next()
+    while operation != decoder_ops.END_DECODE:
+        if operation == decoder_ops.PATH:
+            layer = tech.findLayer(decoder.getLayer().getName())
+            encoder.newPath(layer, decoder.getWireType())
+        elif operation == decoder_ops.JUNCTION:
+            layer = tech.findLayer(decoder.getLayer().getName())
+            encoder.newPath(junctions[decoder.getJunctionValue()], decoder.getWireType())
+        elif operation == decoder_ops.SHORT:
+            layer = tech.findLayer(decoder.getLayer().getName())
+            encoder.newPathShort(junctions[decoder.getJunctionValue()], layer, decoder.getWireType())
+        elif operation == decoder_ops.POINT:
+            x, y = decoder.getPoint()
+            junctions[decoder.getJunctionId()] = encoder.addPoint(x, y)
+        elif operation == decoder_ops.POINT_EXT:
+            x, y, extension = decoder.getPoint_ext()
+            junctions[decoder.getJunctionId()] = encoder.addPoint(x, y, extension)
+        elif operation == decoder_ops.TECH_VIA:
+            via = tech.findVia(decoder.getTechVia().getName())
+            junctions[decoder.getJunctionId()] = encoder.addTechVia(via)
+        elif operation == decoder_ops.VIA:
+            via = block.findVia(decoder.getVia().getName())
+            if via is None:
+                fail('generated via %s is not in the database' % decoder.getVia().getName())
+            junctions[decoder.getJunctionId()] = encoder.addVia(via)
+        elif operation == decoder_ops.RECT:
+            # the decoder returns a patch's corners through references only,
+            # so they are read from the four data words at its opcode
+            index = decoder.getJunctionId()
+            encoder.addRect(*[source.getData(index + offset) for offset in range(4)])
+        elif operation == decoder_ops.ITERM:
+            iterm = decoder.getITerm()
+            encoder.addITerm(block.findInst(iterm.getInst().getName()).findITerm(iterm.getMTerm().getName()))
+        elif operation == decoder_ops.BTERM:
+            encoder.addBTerm(block.findBTerm(decoder.getBTerm().getName()))
+        else:
+            fail('wire operation %d of net %s is not copied' % (operation, source_net.getName()))
+        if decoder.getLayer() is not None:
+            layers.add(decoder.getLayer().getName())
+        operation = decoder.next()
+    encoder.end()
+    return layers
+
+
+layers_used = set()
+for name in sorted(changed_nets):
+    layers_used |= copy_wire(scratch.findNet(name), block.findNet(name))
+for name in sorted(changed_nets):
+    held_now = wire_layers(block.findNet(name)) & set(arguments.held_layers)
+    if held_now:
+        fail('net %s was routed on %s' % (name, ' '.join(sorted(held_now))))
+report('layers of the changed nets: %s' % ' '.join(sorted(layers_used)))
+
+remaining = sum(len(insts) for insts in free.values())
+report('spares used: %d, free after: %s' % (len(used), ', '.join(
+    '%s %d' % (master, len(insts)) for master, insts in sorted(free.items()))))
+report('free spares left: %d' % remaining)
+odb.write_db(database, arguments.out)
+open(arguments.report, 'w').write('\n'.join(report_lines) + '\n')
