@@ -597,8 +597,12 @@ round's figures. Nothing was run for the review.
        3.0 ns) is not watched while it pads.
      - medium
      - Since release 1.2 the branches are padded earliest first, and a branch
-       whose padding would take the mean of the latest arrivals past 2.9 ns
-       is left as it is and reported.
+       whose padding would take the mean insertion delay past 2.9 ns is left
+       as it is and reported. The mean is taken as ``make check-targets``
+       takes it, midway between each register's early and late arrival at
+       the slow corner: the first repair round of the release 1.2 base, which
+       took it from the latest arrivals (2.88 ns before padding), left 24
+       branches early and ended at a spread of 1.247 ns.
      - ``make check-targets``, insertion rows at every corner
    * - E3
      - The SDC takes each port's reference register from the arrivals before

@@ -8,9 +8,11 @@ the chip's AHB-Lite fabric from its west edge.
 Hand-off views
 --------------
 
-``make handoff`` writes the views of both revisions, the base at 7.23379 ns
-under ``build/handoff/base/`` and the ECO revision at 6.94444 ns under
-``build/handoff/eco/``. ``make handoff-base`` writes the base alone. Each view
+``make handoff`` writes the views of four layouts: the base at 7.23379 ns
+under ``build/handoff/base/``, the ECO revision at 6.94444 ns under
+``build/handoff/eco/``, and the metal fix of each under
+``build/handoff/metal/`` and ``build/handoff/eco_metal/`` at the same periods.
+``make handoff-base`` (``-eco``, ``-metal``, ``-eco_metal``) writes one alone. Each view
 is written from the revision's final database (for the base, the one after
 the routed repair stage) or copied from its sign-off run, and a revision whose database or sign-off parasitics are missing stops
 the target. None of the views is kept in the repository. The views of
@@ -71,6 +73,27 @@ The clock-to-output arcs are the late paths of each corner without the SDC's
 clock tree paths. The chip must time the models with propagated clocks,
 because an ideal clock takes that delay off every output arc. The chip's flat
 timing must read each corner's SPEF with the matching netlist.
+
+Revisions and spare cells
+-------------------------
+
+The metal-fix revisions differ from the layouts they start from in Metal1 to
+Metal3 and Via1 and Via2 alone: every cell, fill included, keeps its place,
+and every layer from Via3 up is unchanged, so five masks are made again. They
+read IDENT as 0x434F_0101 against 0x434F_0100 on the base layers, so that
+software can tell them apart, and store a CONFIG.SWEEPS write of 0 as 6
+(:doc:`interface`). Their ports, pins, pin order, outline and timing budgets
+are those of the layout they start from.
+
+The base carries 68 spare sets of 22 cells for further metal fixes
+(:doc:`plan`, Spare cells). They are ``dont_touch`` and named
+``spare_SET_CELL_COPY``, their inputs are tied low by their own tie cells and
+their outputs are open, so the chip's tools must keep them. The netlists of
+the views contain them.
+
+The block is delivered without metal fill. Sign-off judges the kit's density
+rules only on a filled chip, so fill and density are the chip's. The block's
+own metal use, from its GDS, is given in the release record.
 
 Pins
 ----
@@ -188,4 +211,10 @@ Known misses
   7.23379 ns by 0.282 ns.
 - The SRAMs are black boxes to DRC and LVS (the kit's macro), and their BIST
   inputs are tied inactive inside the block.
+- The chip cannot test the SRAMs. Their BIST inputs are tied inactive, and
+  no port or register reaches their inputs or reads their outputs directly,
+  so a production memory test needs a change of ports or RTL: the BIST ports
+  brought out to the chip's test controller, or a test mode that maps each
+  SRAM's address, data and enables to ports. The SRAMs are only observed
+  through their capture registers in scan.
 

@@ -23,16 +23,16 @@ proc balance_update {} {
     sta::worst_slack_cmd max
 }
 
-proc balance_arrival {pin} {
+proc balance_arrival {pin {min_max max}} {
     set latest ""
-    set paths [[lindex [$pin vertices] 0] path_iterator rise max]
+    set paths [[lindex [$pin vertices] 0] path_iterator rise $min_max]
     while {[$paths has_next]} {
         set path [$paths next]
         if {![regexp {^\S+ slow } [$path tag]]} {
             continue
         }
         set time [sta::time_sta_ui [$path arrival]]
-        if {$latest eq "" || $time > $latest} {
+        if {$latest eq "" || ($min_max eq "max" && $time > $latest) || ($min_max eq "min" && $time < $latest)} {
             set latest $time
         }
     }
@@ -204,12 +204,15 @@ proc clock_balance {buffer_cell} {
     # from the floor, as long as its latest register stays at or before the
     # latest arrival, earliest branches first. Padding stops where the mean
     # insertion delay would pass clock_balance_mean, since it is held to
-    # 3.0 ns at the slow corner.
+    # 3.0 ns at the slow corner. The mean is taken as the target check takes
+    # it, midway between each pin's early and late arrival at the slow
+    # corner, and each buffer is counted at its full step.
     set total 0.0
     dict for {key arrival} $arrivals {
-        set total [expr {$total + $arrival}]
+        set total [expr {$total + ($arrival + [balance_arrival [get_pins $key] min]) / 2.0}]
     }
     set registers [dict size $arrivals]
+    puts [format "clock_balance: mean insertion delay before padding %.3f ns" [expr {$total / $registers}]]
     set order {}
     foreach branch $branches {
         lassign $branch inst net
@@ -267,7 +270,7 @@ proc clock_balance {buffer_cell} {
             }
         }
         set times [dict values $arrivals]
-        puts [format "clock_balance: after padding, arrivals %.3f to %.3f ns (spread %.3f), mean %.3f ns, %d branches given a further step" \
+        puts [format "clock_balance: after padding, latest arrivals %.3f to %.3f ns (spread %.3f, mean %.3f ns), %d branches given a further step" \
             [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] \
             [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}] \
             [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] $again]

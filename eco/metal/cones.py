@@ -278,6 +278,7 @@ def main():
                         help='points that scan insertion rewired')
     parser.add_argument('--patterns', type=int, default=8192)
     parser.add_argument('--depth', type=int, default=12, help='levels of fan-in searched for nearby nets')
+    parser.add_argument('--avoid', help='nets that the patch may not route again, one a line')
     parser.add_argument('--spare-types', nargs='+', default=[
         'sg13g2_inv_1', 'sg13g2_nand2_1', 'sg13g2_nor2_1', 'sg13g2_a21oi_1',
         'sg13g2_o21ai_1', 'sg13g2_mux2_1', 'sg13g2_xor2_1', 'sg13g2_buf_4'])
@@ -311,12 +312,16 @@ def main():
     if not changed:
         raise SystemExit('no point changed')
 
-    # layout nets by value
+    # layout nets by value, without those that the patch may not route again
+    avoid = set()
+    if arguments.avoid:
+        avoid = {line.strip() for line in open(arguments.avoid) if line.strip()}
     mask = patched.mask
     by_value = defaultdict(list)
     for bit, value in layout.value.items():
-        if not bit.startswith("1'b"):
+        if not bit.startswith("1'b") and bit not in avoid:
             by_value[value].append(bit)
+    print('layout nets left out of the choices: %d' % len(avoid))
 
     # nets near the change: the fan-in of every register of the changed
     # registers' modules, down to registers and ports
@@ -336,7 +341,7 @@ def main():
                 if bits and library[cell]['pins'].get(name, (None,))[0] == 'input':
                     stack.append((bits[0], depth + 1))
     near_values = {}
-    for bit in sorted(near):
+    for bit in sorted(near - avoid):
         near_values.setdefault(layout.value[bit], bit)
     print('nets near the change: %d, distinct values: %d' % (len(near), len(near_values)))
 
@@ -380,7 +385,7 @@ def main():
 
     def input_for(bit):
         name = 'n_' + re.sub(r'\W', '_', bit)
-        inputs[name] = {'nets': by_value[layout.value[bit]], 'inverted': False}
+        inputs[name] = {'nets': by_value[layout.value[bit]] or [bit], 'inverted': False}
         return name
 
     assigns = []

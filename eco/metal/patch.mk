@@ -2,7 +2,8 @@
 # The patched copy of the RTL is synthesized by the flow's own synthesis
 # (variant patched), which is files.synth of both metal-fix configurations.
 # cones.py finds the changed registers and the difference at each of them,
-# and maps the new gates onto the spare types. patch.py reconnects the
+# from nets that the patch may route again, and maps the new gates onto the
+# spare types. patch.py reconnects the
 # nearest free spares and routes only the changed nets, on Metal2 and Metal3.
 # The stock final report and GDS steps then build 6_final.* of the variant.
 METAL_RESULTS = $(ECO_RESULTS)
@@ -29,8 +30,11 @@ $(METAL_WORK)/src/rtl/ahb_regs.sv:
 # one patch: variant, start variant
 define metal_patch
 	mkdir -p $(METAL_WORK)/$(1) $(METAL_RESULTS)/$(1) $(ECO_REPORTS)/$(1)
-	python3 $(FLOW_ROOT)/eco/metal/cones.py --layout $(METAL_RESULTS)/$(2)/6_final.v --patched $(PATCHED_SYNTH) \
-		--liberty $(METAL_LIBERTY) --out $(METAL_WORK)/$(1)/patch.json --module $(METAL_WORK)/$(1)/patch.v \
+	openroad -python -no_splash $(FLOW_ROOT)/eco/metal/patch.py --db $(METAL_RESULTS)/$(2)/6_final.odb \
+		--list-held $(METAL_WORK)/$(1)/held_nets.txt
+	set -o pipefail; python3 $(FLOW_ROOT)/eco/metal/cones.py --layout $(METAL_RESULTS)/$(2)/6_final.v --patched $(PATCHED_SYNTH) \
+		--liberty $(METAL_LIBERTY) --avoid $(METAL_WORK)/$(1)/held_nets.txt \
+		--out $(METAL_WORK)/$(1)/patch.json --module $(METAL_WORK)/$(1)/patch.v \
 		| tee $(ECO_REPORTS)/$(1)/6_metal_cones.rpt
 	openroad -python -no_splash -threads $(METAL_CORES) $(FLOW_ROOT)/eco/metal/patch.py \
 		--db $(METAL_RESULTS)/$(2)/6_final.odb --patch $(METAL_WORK)/$(1)/patch.json --lef $(METAL_LEFS) \

@@ -10,6 +10,7 @@ wire, cell or layer changes.
 
 import argparse
 import json
+import os
 import re
 import sys
 
@@ -18,14 +19,16 @@ from openroad import Design, Tech
 
 parser = argparse.ArgumentParser()
 parser.add_argument('--db', required=True, help='signed-off routed database')
-parser.add_argument('--patch', required=True, help='mapped patch from cones.py')
-parser.add_argument('--lef', nargs='+', required=True)
-parser.add_argument('--out', required=True, help='patched database')
-parser.add_argument('--def-out', required=True, help='scratch DEF, written next to the result')
-parser.add_argument('--report', required=True)
+parser.add_argument('--patch', help='mapped patch from cones.py')
+parser.add_argument('--list-held', help='write the nets that a patch cannot route again, and stop')
+parser.add_argument('--lef', nargs='+')
+parser.add_argument('--out', help='patched database')
+parser.add_argument('--def-out', help='scratch DEF, written next to the result')
+parser.add_argument('--report')
 parser.add_argument('--threads', type=int, default=4)
 parser.add_argument('--margin', type=float, default=40.0, help='um kept around the changed nets')
 parser.add_argument('--reach', type=float, default=300.0, help='um from the points within which inputs are sought')
+parser.add_argument('--clearance', type=float, default=1.0, help='um around a used spare within which other nets are routed again')
 parser.add_argument('--held-layers', nargs='+',
                     default=['Via3', 'Metal4', 'Via4', 'Metal5', 'TopVia1', 'TopMetal1', 'TopVia2', 'TopMetal2'])
 arguments = parser.parse_args()
@@ -34,23 +37,22 @@ report_lines = []
 
 
 def report(line):
-    print(line)
+    print(line, flush=True)
     report_lines.append(line)
 
 
 def fail(message):
     report('error: ' + message)
     open(arguments.report, 'w').write('\n'.join(report_lines) + '\n')
-    sys.exit(1)
+    sys.stdout.flush()
+    os._exit(1)
 
 
-patch = json.load(open(arguments.patch))
 database = odb.dbDatabase.create()
 odb.read_db(database, arguments.db)
 block = database.getChip().getBlock()
 tech = database.getTech()
 dbu = block.getDbUnitsPerMicron()
-report('metal patch of %s' % arguments.db)
 
 
 def find_net(name):
@@ -95,6 +97,24 @@ def centre(box):
     return ((box.xMin() + box.xMax()) // 2, (box.yMin() + box.yMax()) // 2)
 
 
+# nets that a patch may not route again: clock nets and nets with wiring
+# from Via3 up, which cones.py then leaves out of its choices
+if arguments.list_held:
+    with open(arguments.list_held, 'w') as out:
+        for net in block.getNets():
+            if net.isSpecial():
+                continue
+            if net.getSigType() == 'CLOCK' or wire_layers(net) & set(arguments.held_layers):
+                out.write(net.getName() + '\n')
+    # openroad -python turns every SystemExit into status 1
+    sys.stdout.flush()
+    os._exit(0)
+
+if None in (arguments.patch, arguments.lef, arguments.out, arguments.def_out, arguments.report):
+    parser.error('a patch needs --patch, --lef, --out, --def-out and --report')
+patch = json.load(open(arguments.patch))
+report('metal patch of %s' % arguments.db)
+
 # points of the patch
 points = {}
 for item in patch['changed']:
@@ -106,6 +126,7 @@ for item in patch['changed']:
     points[item['port']] = iterm
 target = [sum(centre(iterm.getBBox())[axis] for iterm in points.values()) // len(points) for axis in (0, 1)]
 report('points: %d, centred at (%.1f, %.1f) um' % (len(points), target[0] / dbu, target[1] / dbu))
+reach = int(arguments.reach * dbu)
 
 # free spares by type
 spare_name = re.compile(r'^spare_(\d+)_(.+)_(\d+)$')
@@ -151,7 +172,6 @@ def stages(net):
     return score
 
 
-reach = int(arguments.reach * dbu)
 inputs = {}
 for name, entry in sorted(patch['inputs'].items()):
     choices = []
@@ -187,17 +207,62 @@ for gate in gates:
         if mterm.getIoType() == 'OUTPUT' and mterm.getName() in gate['pins']:
             driven_by[gate['pins'][mterm.getName()]] = gate['name']
 
+# A spare is passed over where a net that cannot be routed again (a clock
+# net, or one with wiring from Via3 up) covers it on Metal1, Via1 or Metal2,
+# since such wiring can block its pins for good.
+access_layers = {'Metal1', 'Via1', 'Metal2'}
+blocking = []
+for net in block.getNets():
+    if net.isSpecial() or net.getWire() is None:
+        continue
+    box = net_box(net)
+    if box is None or abs(centre(box)[0] - target[0]) + abs(centre(box)[1] - target[1]) > 2 * reach + box.dx() + box.dy():
+        continue
+    layers = wire_layers(net)
+    if net.getSigType() != 'CLOCK' and not layers & set(arguments.held_layers):
+        continue
+    paths = odb.dbWirePathItr()
+    paths.begin(net.getWire())
+    path = odb.dbWirePath()
+    while paths.getNextPath(path):
+        shape = odb.dbWirePathShape()
+        while paths.getNextShape(shape):
+            item = shape.shape
+            if item.isVia():
+                via = item.getTechVia() or item.getVia()
+                if not any(box.getTechLayer() is not None and box.getTechLayer().getName() in access_layers
+                           for box in via.getBoxes()):
+                    continue
+            elif item.getTechLayer().getName() not in access_layers:
+                continue
+            blocking.append((item.xMin(), item.yMin(), item.xMax(), item.yMax()))
+
+
+def blocked(instance):
+    box = instance.getBBox()
+    return any(shape[2] > box.xMin() and shape[0] < box.xMax() and shape[3] > box.yMin() and shape[1] < box.yMax()
+               for shape in blocking)
+
+
 used = {}
 changed_nets = set()
 new_nets = {}
+passed_over = set()
 for gate in gates:
-    candidates = free.get(gate['cell'], [])
-    if not candidates:
+    candidates = sorted(free.get(gate['cell'], []), key=lambda instance: abs(instance.getLocation()[0] - target[0])
+                        + abs(instance.getLocation()[1] - target[1]))
+    spare = None
+    for candidate in candidates:
+        if blocked(candidate):
+            passed_over.add(candidate.getName())
+            continue
+        spare = candidate
+        break
+    if spare is None:
         fail('no free %s for gate %s' % (gate['cell'], gate['name']))
-    spare = min(candidates, key=lambda instance: abs(instance.getLocation()[0] - target[0])
-                + abs(instance.getLocation()[1] - target[1]))
-    candidates.remove(spare)
+    free[gate['cell']].remove(spare)
     used[gate['name']] = spare
+report('spares passed over, covered by clock nets or wiring from Via3 up: %d' % len(passed_over))
 
 # reconnection
 for gate in gates:
@@ -246,6 +311,58 @@ for name, spare in sorted(used.items(), key=lambda item: item[1].getName()):
     report('spare %s for %s at (%.1f, %.1f) um, %.1f um from the points' % (
         spare.getName(), name, x / dbu, y / dbu, (abs(x - target[0]) + abs(y - target[1])) / dbu))
 
+# nets beside the changed pins
+# The base routed other nets across the spares freely, and their Metal2 can
+# cover a spare's pins, and the wiring of a neighbouring pin can take every
+# access point that a changed pin has. A net that runs within --clearance of
+# a used spare or of a pin of a changed net, and has no wiring from Via3 up,
+# is routed again with the changed nets, which the metal-only rule allows.
+# Clock nets are never taken.
+clearance = int(arguments.clearance * dbu)
+zones = []
+for spare in used.values():
+    box = spare.getBBox()
+    zones.append((box.xMin() - clearance, box.yMin() - clearance, box.xMax() + clearance, box.yMax() + clearance))
+for name in changed_nets:
+    for iterm in block.findNet(name).getITerms():
+        box = iterm.getBBox()
+        zones.append((box.xMin() - clearance, box.yMin() - clearance, box.xMax() + clearance, box.yMax() + clearance))
+
+
+def near_zone(left, bottom, right, top):
+    return any(right >= zone[0] and left <= zone[2] and top >= zone[1] and bottom <= zone[3] for zone in zones)
+
+
+released = set()
+kept_over = set()
+reach_box = int(50 * dbu)
+for net in block.getNets():
+    if net.getName() in changed_nets or net.isSpecial() or net.getWire() is None:
+        continue
+    box = net_box(net, reach_box)
+    if box is None or not near_zone(box.xMin(), box.yMin(), box.xMax(), box.yMax()):
+        continue
+    paths = odb.dbWirePathItr()
+    paths.begin(net.getWire())
+    path = odb.dbWirePath()
+    over = False
+    while paths.getNextPath(path) and not over:
+        shape = odb.dbWirePathShape()
+        while paths.getNextShape(shape):
+            item = shape.shape
+            if near_zone(item.xMin(), item.yMin(), item.xMax(), item.yMax()):
+                over = True
+                break
+    if not over:
+        continue
+    if net.getSigType() == 'CLOCK' or wire_layers(net) & set(arguments.held_layers):
+        kept_over.add(net.getName())
+    else:
+        released.add(net.getName())
+report('nets beside the used spares and changed pins: %d routed again, %d held (clock or wiring from Via3 up)'
+       % (len(released), len(kept_over)))
+changed_nets |= released
+
 # wires of the changed nets must lie below Via3, and go
 for name in sorted(changed_nets):
     net = block.findNet(name)
@@ -254,7 +371,8 @@ for name in sorted(changed_nets):
         fail('changed net %s has wiring on %s' % (name, ' '.join(sorted(held))))
     if net.getWire() is not None:
         odb.dbWire.destroy(net.getWire())
-report('changed nets: %d (%d new)' % (len(changed_nets), len(new_nets)))
+report('changed nets: %d (%d new, %d routed again for room)' % (len(changed_nets), len(new_nets), len(released)))
+report('routed again for room: ' + ' '.join(sorted(released)))
 odb.write_def(block, arguments.def_out)
 
 # The DEF reader refuses the partial placement blockages that odb writes,
@@ -336,9 +454,30 @@ def run(command):
 run('set_thread_count %d' % arguments.threads)
 run('set_routing_layers -signal Metal2-Metal3')
 run('global_route -allow_congestion')
-run('detailed_route -droute_end_iter 30 -verbose 0')
-violations = int(design.evalTclString('detailed_route_num_drvs'))
-report('detailed routing of the changed nets: %d violations' % violations)
+run('detailed_route -droute_end_iter 64 -verbose 0 -output_drc %s' % arguments.report.replace('.rpt', '_drc.rpt'))
+# Violations between two held nets come from their wiring as special wiring
+# in the scratch copy, whose own wires in the database are unchanged, so only
+# those that touch a changed net count. Sign-off's routing check judges the
+# result as a whole.
+violations = 0
+between_held = 0
+drc_report = arguments.report.replace('.rpt', '_drc.rpt')
+try:
+    text = open(drc_report).read()
+except FileNotFoundError:
+    text = ''
+for entry in re.findall(r'violation type: ([^\n]*)\n\s*srcs: ([^\n]*)', text):
+    sources = [item[4:] for item in entry[1].split() if item.startswith('net:')]
+    if any(name in changed_nets for name in sources):
+        violations += 1
+        report('violation: %s between %s' % (entry[0], ' '.join(entry[1].split())))
+    else:
+        between_held += 1
+total = int(design.evalTclString('detailed_route_num_drvs'))
+if total != violations + between_held:
+    fail('the router counts %d violations, its report lists %d' % (total, violations + between_held))
+report('detailed routing of the changed nets: %d violations on changed nets, %d between held wiring'
+       % (violations, between_held))
 if violations:
     fail('the changed nets did not route clean')
 
