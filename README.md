@@ -18,16 +18,30 @@ projection), `units.rst`, `integration.rst` and `design_review.rst`.
 
 ## Status
 
-Release 1.1 is commit 3ac0a28 (see Releases, Release 1.1). Its release run, one
-`make signoff SIGNOFF_ARGS=--release` from a clean checkout of 3ac0a28 with
-an empty build folder (`runs/release_1_1.rst`, attempt 3), signed off both
-revisions with their power and area goals, passed every own check on both,
-and exited 0 after 3 hours 23 minutes. The figures in this section and in the
-targets table are release 1.1's, from that run. Release 1.0 is commit 3edf548
-(see Releases, Release 1.0). The commits after 3ac0a28 change documentation,
-renew `runs/signoff.csv` from the release run's databases, and add two
-repair options, `ECO_DIODE_HOLD` and `ECO_REROUTE_STALE`, that are off, so
-`make signoff` builds the same databases as the release (see Open work).
+Release 1.1 is commit 3ac0a28 (see Releases, Release 1.1), the latest
+release. Its release run, one `make signoff SIGNOFF_ARGS=--release` from a
+clean checkout of 3ac0a28 with an empty build folder (`runs/release_1_1.rst`,
+attempt 3), signed off both revisions with their power and area goals,
+passed every own check on both, and exited 0 after 3 hours 23 minutes. The
+figures in this section and in the targets table are release 1.1's, from that
+run. Release 1.0 is commit 3edf548 (see Releases, Release 1.0).
+
+Release 1.2 is in progress on main and not signed off. It adds spare cells
+to the base (`doc/plan.rst`, Spare cells: 68 sets of 22 cells, 13,202 um²)
+and a functional change made in metal alone on both revisions (IDENT reads
+0x434F_0101 and a CONFIG.SWEEPS write of 0 stores 6, `doc/interface.rst`),
+with two more configurations, `callington_cov_metal` and
+`callington_cov_eco_metal`. The repair options `ECO_DIODE_HOLD` and
+`ECO_REROUTE_STALE` are now on, and the balancing pads to the nearest step
+and watches the mean insertion delay (review E1, E2). Main therefore no
+longer rebuilds release 1.1's databases; check out 3ac0a28 for them. The
+first build of the 1.2 base (run19, `runs/run19_spares_metal_fix.rst`, in the
+working folder, not a release run) routed clean with the spares and met setup
+(+0.255 ns), but misses hold by 0.015 ns on one SRAM input, the `core_clk`
+arrival spread (1.088 ns) and one SRAM clock offset (0.472 ns), its ECO round
+stopped in the global router (GRT-0228), and the metal patch's routing on
+Metal2 and Metal3 alone has not yet routed clean. These items stand in
+`signoff/pending`, and the open work below lists them.
 
 Base revision (138.24 MHz, 7.23379 ns): signed off. `signoff run
 signoff/callington_cov.toml --release` gives SIGNOFF PASS on the repaired
@@ -140,40 +154,52 @@ projection sequencer 19% and the shared multiply-accumulate 13%.
 
 Open work:
 
-- A round's design repair counts antenna diodes as fanout, so nets within
-  the fanout limit of 8 but for their diodes get buffered; in attempt 2 of
-  release 1.1's release run this cost 0.665 ns of setup in a second ECO round,
-  and the ECO revision is therefore one round. `ECO_DIODE_HOLD=1` holds such
-  nets during the design repair: a second ECO round from attempt 2's round 1
-  with it ended at +0.152 ns of setup in sign-off's slack check (against
-  -0.526 ns without), with hold, clocks and electrical passing. It is off in
-  the released flow, which the repair rounds 2 and 3 also run, and has not
-  been through a release run.
-- Open findings of the balancing's review (`doc/design_review.rst`, E1 to E7):
-  its counts round down, it does not watch the mean insertion delay, a round
-  that pads repairs its port paths against the arrivals before padding, a
-  chain on an ungated leaf drives the whole leaf net, some cases pass
-  silently, and the buffers' displacement is not reported.
+- Release 1.2's base (run19): hold -0.015 ns at the fast corner on
+  `u_snap_stage.stage_data[1]` to `u_corner_turn.u_ct0.u_macro/A_DIN[1]`,
+  which the third repair round left and sign-off's slack check confirmed;
+  the `core_clk` arrival spread, 1.088 ns against 0.8 ns, and `u_ct1`'s
+  clock, 0.472 ns before its capture registers against at least 0.5 ns
+  (`make check-targets` on sign-off's extraction). The spares moved the
+  placement and the tree built on it has a late ungated trunk (3.44 ns at
+  the latest register), so the balancing reached the 2.9 ns cap on the mean
+  insertion delay (2.901 ns measured) with the engine gate and `g_lane[6]`'s
+  gate still early. Next: speed up the ungated trunk (the tree builder's four
+  delay buffers after the clock port), and give a hold endpoint that a
+  round's repair leaves a delay cell of its own (`insert_buffer -load_pins`).
+- Release 1.2's ECO round stopped in its rebuffer-chain removal with
+  GRT-0228 (an edge usage of 65534, an underflow of the incremental global
+  route), with `ECO_REROUTE_STALE` on; the ECO revision of 1.2 and its metal
+  fix are not built.
+- The metal patch (`make metal`, `make eco-metal`): the netlist side works on
+  run19's databases and on release 1.1's (seven changed registers, 15 spare
+  gates, every input on a net routed below Via3), but the routing of the
+  changed nets on Metal2 and Metal3 alone has not yet come out clean in an
+  acceptable time (`runs/run19_spares_metal_fix.rst`, trials t1 to t6). No
+  metal-fix database has been signed off, and `make metal-discriminate` has
+  run only in its RTL form and with the patched bench on the base netlist.
+- `runs/signoff.csv` holds release 1.1's figures and no rows for the
+  metal-fix configurations.
+- Open findings E3 to E7 of the balancing's review (`doc/design_review.rst`).
 - Repair buffers and sizes that no longer serve setup, slew, capacitance or
   hold are not taken back (7,610 `sg13g2_buf_1` in the released base, 7,612
   in release 1.0's). The resizer's power recovery (`repair_timing
   -recover_power 100`), tried on attempt 2's repaired base at 6.94444 ns
   with the slow corner alone, resized 1,311 cells for 4,017 um² (0.3%), an
   estimate on the base's extraction, not routed or signed off.
-- The ECO revision meets 6.94444 ns by 0.033 ns, less than attempt 2's
-  +0.139 ns. The round repairs to a margin of 0.25 ns, but the resizer could
-  not follow the stored routes of 15 nets (RSZ-0074), which the round then
-  holds as they are; one of them, `u_cmac.s3_real[3]`, starts the worst path
-  (to `u_cmac.proj_mac_result_i[38]`), so the round ended at +0.032 ns on
-  its own extraction (`6_eco_round.rpt` of the round). `ECO_REROUTE_STALE=1`
-  routes the nets whose stored routes miss a pin globally again before the
-  repair: the same round from the released base with it re-routed 31 nets,
-  held none, and ended at +0.143 ns, which sign-off's slack check confirmed
-  (+0.143 ns setup, +0.050 ns hold, electrical and clocks passing; 0.06% of
-  the base). It is off in the released flow and has not been through a
-  release run.
+- Release 1.1's ECO revision meets 6.94444 ns by 0.033 ns. The resizer
+  could not follow the stored routes of 15 nets (RSZ-0074), which the round
+  then held as they were, one of them (`u_cmac.s3_real[3]`) at the start of
+  the worst path. `ECO_REROUTE_STALE=1`, which routes such nets globally
+  again first, took the same round to +0.143 ns in sign-off's slack check.
+  It is on since release 1.2 (review R7), whose ECO round has not yet
+  finished (see above).
 
 Known weaknesses of the checks:
+
+- The chip cannot test the ten SRAMs (review R8). Their BIST inputs are tied
+  inactive inside the block, and no port or register reaches their inputs or
+  reads their outputs directly, so a production memory test needs a change
+  of ports or RTL (`doc/integration.rst`, Known misses).
 
 - Mutant 100 (the bank's dump request held in its issued state) is killed by
   the test `registers,queued_dumps`, which lets 16 dumps fall due behind a
@@ -303,12 +329,18 @@ All release 1.1 figures come from the release run's two whole runs
 (`signoff run ... --release` inside `make signoff`) and the own checks that
 it ran on each revision with that run's extraction.
 
-Not judged at the release: a release of over 10,000 cells leaves out the
-kit's extra DRC rules and the density check. `signoff run ... --only drc`
-without `--release` on both of the release run's databases (03:00 to 05:06
-UTC, `-j 4` and `-j 3`) passed with the extra rules, 862 KLayout rules against
-the release's 590, with the GDS against the database; it did not check
-density either, so density stays unjudged on release 1.1's databases.
+A release of over 10,000 cells leaves out the kit's extra DRC rules.
+`signoff run ... --only drc` without `--release` on both of the release
+run's databases (03:00 to 05:06 UTC, `-j 4` and `-j 3`) passed with the
+extra rules, 862 KLayout rules against the release's 590, with the GDS
+against the database.
+
+Density is the chip's. Sign-off judges the kit's density rules only on a
+filled chip, and the block is delivered without metal fill, so fill and
+density are left to the chip (review R10). The block's metal use in the
+release run's base GDS (`scripts/metal_use.py`, merged drawn shapes over the
+die, the SRAMs' own metal included): Metal1 27.8%, Metal2 16.8%, Metal3
+23.7%, Metal4 14.5%, Metal5 12.7%, TopMetal1 5.8%, TopMetal2 none.
 
 ## Tools
 
@@ -321,18 +353,21 @@ Verilog, KLayout and Python 3 with NumPy.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: unit testbenches, `signoff run --only lock,design,bench,mutants,coverage`, the four-state simulation, the mutant proofs, the flow through global placement, `signoff run --early` on the placed database, and the floorplan and scan-target check |
+| `make ci` | the test command: unit testbenches, `signoff run --only lock,design,bench,mutants,coverage`, the patched testbench on the patched RTL (`make bench-metal`), the four-state simulation, the mutant proofs, the flow through global placement, `signoff run --early` on the placed database, and the floorplan and scan-target check |
 | `make unit` | unit testbenches of the front end, engine, projection and control |
 | `make bench`, `make coverage` | the top-level testbench, and its coverage, through `signoff` |
 | `make four-state` | Icarus simulation with the kit's cell and SRAM models: no control output unknown after reset |
 | `make place`, `make cts`, `make route`, `make final` | the flow stages in `build/flow` |
 | `make placed-timing` | setup at the slow corner on the placed database after a scratch repair, at 7.23 and 6.94 ns |
-| `make signoff` | the flow to GDS, the parasitics that `signoff` extracts from it and the routed repair stage; then side by side `signoff run signoff/callington_cov.toml` on the repaired database in both modes and corners with the own checks on its netlist and extracted parasitics, and the ECO rounds, `signoff run signoff/callington_cov_eco.toml` and the own checks on the ECO revision (3 hours 23 minutes in release 1.1's release run); `SIGNOFF_ARGS=--release` judges both by the release bars, `SIGNOFF_ARGS=--record` writes `runs/signoff.csv`; it ends with the round table (`make round-table`, each repair and ECO round's verdict and figures from sign-off's reports) |
+| `make signoff` | the flow to GDS, the parasitics that `signoff` extracts from it, the routed repair stage and the patched RTL's synthesis; then two branches side by side: `signoff run signoff/callington_cov.toml` on the repaired database in both modes and corners with the own checks on its netlist and extracted parasitics, followed by the base's metal fix with `signoff run signoff/callington_cov_metal.toml` and its own checks; and the ECO rounds, `signoff run signoff/callington_cov_eco.toml` and the own checks on the ECO revision, followed by its metal fix with `signoff/callington_cov_eco_metal.toml` (release 1.1's two revisions took 3 hours 23 minutes in its release run; the four of release 1.2 have not yet run through); `SIGNOFF_ARGS=--release` judges both by the release bars, `SIGNOFF_ARGS=--record` writes `runs/signoff.csv`; it ends with the round table (`make round-table`, each repair and ECO round's verdict and figures from sign-off's reports) |
 | `make breakdown` | power and area of the repaired base by cause from its whole sign-off run (`runs/release_1_1_breakdown.rst`) |
 | `make scan-shift` | shifts a pattern through every scan chain of the final netlist (Verilator, cells from Liberty) |
 | `make repair` | the routed repair stage in three rounds (`REPAIR_ROUNDS`): design repair to half the slew limit, setup (to a margin of 0.25 ns) and hold repair at 7.23 ns with the changed nets estimated per corner as the extraction scales them, buffers for pins over or within 2 fF of a limit, clock fixes and the balancing of the clock arrivals, incremental routing, antenna repair and fill, and the round's own figures on its extraction by corner; round 1 (`make repair1`, variant `repair1`) on the parasitics that `signoff` extracted from the base, rounds 2 and 3 (`repair2`, `repair3`) on those that it extracts from the round before; the last is copied to the variant `repair` |
-| `make eco` | the ECO rounds at 6.94444 ns (`ECO_ROUNDS`, default 1; see `eco/eco.mk` for why one): round 1 from the repaired base on `signoff`'s extraction of it, each round before the last signed off whole with `signoff run signoff/callington_cov_eco.toml -D round=ecoN` and the next round started from that run's extraction, with the instances added or moved counted against the base (at most 4%); each repair and ECO round runs at the thread count that built the signed-off database (`REPAIR_ROUND_CORES` 7 7 8, `ECO_ROUND_CORES` 7), since detailed routing's result follows it; `ECO_DIODE_HOLD=1` holds nets that exceed the fanout limit only by their antenna diodes during each round's design repair, and `ECO_REROUTE_STALE=1` routes globally again the nets whose stored routes miss a pin before a round from a round's database repairs (both off by default and in the release; see Open work) |
-| `make handoff` | the hand-off views of both revisions under `build/handoff` (`doc/integration.rst`, Hand-off views); `make handoff-base` for the base alone |
+| `make eco` | the ECO rounds at 6.94444 ns (`ECO_ROUNDS`, default 1; see `eco/eco.mk` for why one): round 1 from the repaired base on `signoff`'s extraction of it, each round before the last signed off whole with `signoff run signoff/callington_cov_eco.toml -D round=ecoN` and the next round started from that run's extraction, with the instances added or moved counted against the base (at most 4%); each repair and ECO round runs at the thread count that built the signed-off database (`REPAIR_ROUND_CORES` 7 7 8, `ECO_ROUND_CORES` 7), since detailed routing's result follows it; `ECO_DIODE_HOLD=1` holds nets that exceed the fanout limit only by their antenna diodes during each round's design repair, and `ECO_REROUTE_STALE=1` routes globally again the nets whose stored routes miss a pin before a round from a round's database repairs (both on since release 1.2; release 1.1 was built with both off) |
+| `make handoff` | the hand-off views of the four layouts under `build/handoff` (`doc/integration.rst`, Hand-off views); `make handoff-base`, `-eco`, `-metal` and `-eco_metal` for one |
+| `make metal`, `make eco-metal` | the metal fix of the repaired base (variant `metal`) and of the ECO revision (variant `eco_metal`): the patched RTL's synthesis (`make patched-synth`, variant `patched`), the changed registers and the patch mapped onto the spare types (`eco/metal/cones.py`), the nearest free spares reconnected and only the changed nets routed on Metal2 and Metal3 (`eco/metal/patch.py`), then the stock final report and GDS |
+| `make metal-src`, `make bench-metal` | the patched copies of the RTL and testbench (`eco/metal/*.patch`, applied without fuzz) under `build/metal/src`, and the patched testbench on the patched RTL through `signoff` (in CI) |
+| `make metal-discriminate` | the committed testbench on a metal-fix netlist and the patched testbench on the base netlist, each of which must fail on the changed checks alone (`METAL_VIEW=rtl` for the RTL) |
 | `make formal` | the proofs that the surviving mutants change no port of their unit (SymbiYosys, z3), each also run once on a mutation that must fail |
 | `make check-targets` | the targets that `signoff` does not measure: utilization, the SRAM clock offset, clock skew and insertion delay at the port registers, clock slew at every corner |
 
