@@ -683,9 +683,11 @@ cells and metal fixes were added in release 1.2.
        cells), and a functional change is made on both signed-off revisions
        by reconnecting them on Metal1 to Metal3 alone
        (``eco/metal/patch.py``).
-     - the metal-fix configurations ``callington_cov_metal`` and
+     - open: the metal-fix configurations ``callington_cov_metal`` and
        ``callington_cov_eco_metal``, whose ``[frozen]`` table holds
-       ``base_layers`` and every layer from Via3 up
+       ``base_layers`` and every layer from Via3 up, have not run, because
+       the patch's routing on Metal2 and Metal3 is not yet clean
+       (``runs/run19_spares_metal_fix.rst``)
    * - R7
      - The ECO revision meets 6.94444 ns by 0.033 ns. Its round held 15 nets
        whose stored routes missed a pin, one of them at the start of the worst
@@ -693,7 +695,8 @@ cells and metal fixes were added in release 1.2.
        was off in the released flow, as was ``ECO_DIODE_HOLD``.
      - medium
      - Both options are on in ``eco/eco.mk`` since release 1.2.
-     - the ECO revision's whole sign-off run in the release 1.2 run
+     - open: run19's ECO round stopped on GRT-0228 in its rebuffer-chain
+       removal, so no ECO revision of release 1.2 has been signed off
    * - R8
      - The chip cannot test the ten SRAMs. Their BIST inputs are tied
        inactive inside the block, and no port or register reaches them or
@@ -709,8 +712,9 @@ cells and metal fixes were added in release 1.2.
        built again with spares in its rows.
      - medium
      - E1 and E2 are closed in ``eco/clock_balance.tcl`` (see their rows).
-     - the repair rounds of the release 1.2 base and their
-       ``make check-targets``
+     - run19's repair rounds: the mean insertion delay is held (2.901 ns), but
+       the spread is missed (1.088 ns), because the cap on the mean stops the
+       padding against a late ungated trunk; open in ``signoff/pending``
    * - R10
      - The README called density "unjudged" on the release databases, as if
        a check were missing.
@@ -758,7 +762,8 @@ synthesized netlist and the release 1.1 base, and ran no flow.
      - The patch takes the equal net behind the most buffer and delay
        stages, within 300 um of the changed registers (:doc:`plan`, Spare
        cells).
-     - the hold check of both metal-fix configurations' whole runs
+     - open: the hold check of both metal-fix configurations' whole runs,
+       which have not run
    * - S3
      - The 200 um grid put 21 of 96 sets (3,316 um²) in the SRAM channels'
        partial blockages, 8 sets served tiles of 2 to 8 registers, the

@@ -692,10 +692,13 @@ already has. The new gates are mapped onto the spare types alone and placed
 on the nearest free spare of each type. Of several equal nets, the one with
 the most buffer and delay stages from its source is taken, so that a new
 path keeps the hold delay that the base needed, and a net with wiring on
-Via3 or above is never taken. Only the changed nets are routed, on Metal2
-and Metal3, in a scratch copy in which every other net near them is held as
-special wiring (``eco/metal/patch.py``). Sign-off's equivalence check then
-proves the result against the patched RTL's synthesis.
+Via3 or above is never taken, nor a spare whose pins lie under such wiring
+or under a clock net. Only the changed nets, and the nets that run over the
+used spares, are routed, on Metal2 and Metal3, in a scratch copy in which
+every other net near them is held as special wiring, and their new wiring is
+copied back into the database (``eco/metal/patch.py``). Sign-off's
+equivalence check then proves the result against the patched RTL's
+synthesis.
 
 Budgets
 ~~~~~~~

@@ -123,9 +123,23 @@ run19's databases (``eco/metal/patch.py``):
    * - t6
      - scratch copy, nets wholly inside it with no clock, port or wiring
        from Via3 up kept as ordinary routed nets that the router may move
-     - see below
+       (3,672 of them)
+     - 363 violations after 26 minutes, most of them between nets that the
+       patch never touched, so the copy's own wiring of those nets does not
+       stand up in it
 
 Spares whose pins lie under a clock net or under wiring from Via3 up are
 passed over (13 on run19's base), and inputs are taken only from nets that
 the patch may route again, since 9,471 nets of the base carry wiring from
 Via3 up or a clock.
+
+The committed stage is t1's second form, the nearest to clean: a scratch
+copy with every other net held as special wiring, the nets over the used
+spares routed again, spares under unmovable wiring passed over, and inputs
+only from nets that may be routed again. Its last two violations on
+release 1.1-style spares were Metal2 spacings between nets that it had
+routed again, left after 64 iterations. The next step is a retry inside the
+same scratch session that also routes again the nets beside each violation
+that remains. No metal-fix database has routed clean yet, so neither
+metal-fix configuration has been run; their targets stay open in
+``signoff/pending``.

@@ -28,6 +28,7 @@ parser.add_argument('--report')
 parser.add_argument('--threads', type=int, default=4)
 parser.add_argument('--margin', type=float, default=40.0, help='um kept around the changed nets')
 parser.add_argument('--reach', type=float, default=300.0, help='um from the points within which inputs are sought')
+parser.add_argument('--clearance', type=float, default=1.0, help='um around a used spare within which other nets are routed again')
 parser.add_argument('--held-layers', nargs='+',
                     default=['Via3', 'Metal4', 'Via4', 'Metal5', 'TopVia1', 'TopMetal1', 'TopVia2', 'TopMetal2'])
 arguments = parser.parse_args()
@@ -113,30 +114,6 @@ if None in (arguments.patch, arguments.lef, arguments.out, arguments.def_out, ar
     parser.error('a patch needs --patch, --lef, --out, --def-out and --report')
 patch = json.load(open(arguments.patch))
 report('metal patch of %s' % arguments.db)
-
-
-
-def held_shapes(net):
-    shapes = []
-    wire = net.getWire()
-    if wire is None:
-        return shapes
-    paths = odb.dbWirePathItr()
-    paths.begin(wire)
-    path = odb.dbWirePath()
-    while paths.getNextPath(path):
-        shape = odb.dbWirePathShape()
-        while paths.getNextShape(shape):
-            item = shape.shape
-            if item.isVia():
-                via = item.getTechVia() or item.getVia()
-                if {box.getTechLayer().getName() for box in via.getBoxes() if box.getTechLayer() is not None} \
-                        & set(arguments.held_layers):
-                    shapes.append((via.getName(), item.xMin(), item.yMin(), item.xMax(), item.yMax()))
-            elif item.getTechLayer().getName() in arguments.held_layers:
-                shapes.append((item.getTechLayer().getName(), item.xMin(), item.yMin(), item.xMax(), item.yMax()))
-    return sorted(shapes)
-
 
 # points of the patch
 points = {}
@@ -334,6 +311,52 @@ for name, spare in sorted(used.items(), key=lambda item: item[1].getName()):
     report('spare %s for %s at (%.1f, %.1f) um, %.1f um from the points' % (
         spare.getName(), name, x / dbu, y / dbu, (abs(x - target[0]) + abs(y - target[1])) / dbu))
 
+# nets over the used spares
+# The base routed other nets across the spares freely, and their Metal2 can
+# cover a spare's pins. A net that runs within --clearance of a used spare and
+# has no wiring from Via3 up is routed again with the changed nets, which the
+# metal-only rule allows. Clock nets are never taken.
+clearance = int(arguments.clearance * dbu)
+zones = []
+for spare in used.values():
+    box = spare.getBBox()
+    zones.append((box.xMin() - clearance, box.yMin() - clearance, box.xMax() + clearance, box.yMax() + clearance))
+
+
+def near_zone(left, bottom, right, top):
+    return any(right >= zone[0] and left <= zone[2] and top >= zone[1] and bottom <= zone[3] for zone in zones)
+
+
+released = set()
+kept_over = set()
+reach_box = int(50 * dbu)
+for net in block.getNets():
+    if net.getName() in changed_nets or net.isSpecial() or net.getWire() is None:
+        continue
+    box = net_box(net, reach_box)
+    if box is None or not near_zone(box.xMin(), box.yMin(), box.xMax(), box.yMax()):
+        continue
+    paths = odb.dbWirePathItr()
+    paths.begin(net.getWire())
+    path = odb.dbWirePath()
+    over = False
+    while paths.getNextPath(path) and not over:
+        shape = odb.dbWirePathShape()
+        while paths.getNextShape(shape):
+            item = shape.shape
+            if near_zone(item.xMin(), item.yMin(), item.xMax(), item.yMax()):
+                over = True
+                break
+    if not over:
+        continue
+    if net.getSigType() == 'CLOCK' or wire_layers(net) & set(arguments.held_layers):
+        kept_over.add(net.getName())
+    else:
+        released.add(net.getName())
+report('nets over the used spares: %d routed again, %d held (clock or wiring from Via3 up)'
+       % (len(released), len(kept_over)))
+changed_nets |= released
+
 # wires of the changed nets must lie below Via3, and go
 for name in sorted(changed_nets):
     net = block.findNet(name)
@@ -342,8 +365,8 @@ for name in sorted(changed_nets):
         fail('changed net %s has wiring on %s' % (name, ' '.join(sorted(held))))
     if net.getWire() is not None:
         odb.dbWire.destroy(net.getWire())
-report('changed nets: %d (%d new)' % (len(changed_nets), len(new_nets)))
-
+report('changed nets: %d (%d new, %d routed again for room)' % (len(changed_nets), len(new_nets), len(released)))
+report('routed again for room: ' + ' '.join(sorted(released)))
 odb.write_def(block, arguments.def_out)
 
 # The DEF reader refuses the partial placement blockages that odb writes,
@@ -352,7 +375,8 @@ text = open(arguments.def_out).read()
 text = re.sub(r'\nBLOCKAGES \d+ ;.*?\nEND BLOCKAGES\n', '\n', text, flags=re.S)
 open(arguments.def_out, 'w').write(text)
 
-# scratch copy: the changed nets and every net within the margin of them
+# scratch copy: the changed nets and, held as special wiring, every net
+# within the margin of them
 scratch_tech = Tech()
 for lef in arguments.lef:
     scratch_tech.readLef(lef)
@@ -373,27 +397,8 @@ def inside(box):
     return box.xMax() >= window[0] and box.xMin() <= window[2] and box.yMax() >= window[1] and box.yMin() <= window[3]
 
 
-# A net near the change is taken by its pins and 20 um around them, since
-# odb gives no box of a wire. One that lies wholly inside the copy, with no
-# port, no clock and no wiring from Via3 up, stays an ordinary routed net,
-# which the router may move to make room; every other one is held.
-
-
-def wire_shapes(net):
-    shapes = []
-    paths = odb.dbWirePathItr()
-    paths.begin(net.getWire())
-    path = odb.dbWirePath()
-    while paths.getNextPath(path):
-        shape = odb.dbWirePathShape()
-        while paths.getNextShape(shape):
-            item = shape.shape
-            name = (item.getTechVia() or item.getVia()).getName() if item.isVia() else item.getTechLayer().getName()
-            shapes.append((name, item.xMin(), item.yMin(), item.xMax(), item.yMax()))
-    return sorted(shapes)
-
-
-movable = {}
+# A held net is taken by its pins and 20 um around them, since odb gives no
+# box of a wire.
 held = 0
 removed = 0
 for net in list(scratch.getNets()):
@@ -404,11 +409,6 @@ for net in list(scratch.getNets()):
     if wire is None or box is None or not inside(box):
         odb.dbNet.destroy(net)
         removed += 1
-        continue
-    if net.getSigType() != 'CLOCK' and not list(net.getBTerms()) \
-            and all(inside(iterm.getInst().getBBox()) for iterm in net.getITerms()) \
-            and not wire_layers(net) & set(arguments.held_layers):
-        movable[net.getName()] = wire_shapes(net)
         continue
     swire = odb.dbSWire.create(net, 'ROUTED')
     paths = odb.dbWirePathItr()
@@ -436,8 +436,7 @@ for instance in list(scratch.getInsts()):
         kept += 1
     else:
         odb.dbInst.destroy(instance)
-report('scratch copy: %d nets held as special wiring, %d movable, %d left out, %d instances kept'
-       % (held, len(movable), removed, kept))
+report('scratch copy: %d nets held as special wiring, %d left out, %d instances kept' % (held, removed, kept))
 
 
 
@@ -452,7 +451,7 @@ run('global_route -allow_congestion')
 run('detailed_route -droute_end_iter 64 -verbose 0 -output_drc %s' % arguments.report.replace('.rpt', '_drc.rpt'))
 # Violations between two held nets come from their wiring as special wiring
 # in the scratch copy, whose own wires in the database are unchanged, so only
-# those that touch a net that was routed count. Sign-off's routing check judges the
+# those that touch a changed net count. Sign-off's routing check judges the
 # result as a whole.
 violations = 0
 between_held = 0
@@ -463,7 +462,7 @@ except FileNotFoundError:
     text = ''
 for entry in re.findall(r'violation type: ([^\n]*)\n\s*srcs: ([^\n]*)', text):
     sources = [item[4:] for item in entry[1].split() if item.startswith('net:')]
-    if any(name in changed_nets or name in movable for name in sources):
+    if any(name in changed_nets for name in sources):
         violations += 1
         report('violation: %s between %s' % (entry[0], ' '.join(entry[1].split())))
     else:
@@ -538,15 +537,6 @@ def copy_wire(source_net, target_net):
 layers_used = set()
 for name in sorted(changed_nets):
     layers_used |= copy_wire(scratch.findNet(name), block.findNet(name))
-moved = []
-for name, shapes in sorted(movable.items()):
-    if wire_shapes(scratch.findNet(name)) != shapes:
-        target_net = block.findNet(name)
-        odb.dbWire.destroy(target_net.getWire())
-        layers_used |= copy_wire(scratch.findNet(name), target_net)
-        moved.append(name)
-report('nets moved by the router to make room: %d %s' % (len(moved), ' '.join(moved)))
-changed_nets |= set(moved)
 for name in sorted(changed_nets):
     held_now = wire_layers(block.findNet(name)) & set(arguments.held_layers)
     if held_now:

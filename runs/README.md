@@ -81,6 +81,7 @@ something have a record beside this table.
 | diode hold trial | attempt 2's ECO round 1, a second ECO round with `ECO_DIODE_HOLD=1`, 7 threads | 4 nets held during the design repair; round end +0.151 ns on its own extraction; `signoff run --only parasitics,slack,electrical,clocks` (ECO configuration, `-D round=eco2`): all pass, setup +0.152 ns, hold +0.053 ns (attempt 2's round 2 without it: -0.526 ns) | +0.152 | 0 | +0.053 | - | - | - | `release_1_1.rst` |
 | stale routes trial | the release run's repaired base, ECO round 1 with `ECO_REROUTE_STALE=1`, 7 threads | 31 nets routed globally again, none held on RSZ-0074 (the release run's round: 15 held); round end +0.143 ns; `signoff run --only parasitics,slack,electrical,clocks` (`-D round=eco1`): all pass, setup +0.143 ns, hold +0.050 ns; 0.06% of the base | +0.143 | 0 | +0.050 | - | - | - | `release_1_1.rst` |
 | release 1.1 extra DRC | the release run's databases, second checkout of 3ac0a28 | `signoff run ... --only drc` without `--release`, base `-j 4` and ECO `-j 3`, 03:00 to 05:06: both pass, 862 KLayout rules, GDS against the database; density not checked | - | - | - | - | 0 | - | `release_1_1.rst` |
+| run19 | release 1.2 flow with 68 spare sets (d58a52a onwards), working folder | flow to GDS with no routing violation; repair rounds -0.154, +0.255, +0.255 ns; `signoff --only parasitics,slack` on the repaired base: setup +0.255 ns, hold -0.015 ns (one SRAM input); `make check-targets`: spread 1.088 ns and `u_ct1` 0.472 ns fail; ECO round stopped on GRT-0228; metal patch trials t1 to t6 | +0.255 | 0 | -0.015 | 0 | 0 | 1,294,188 (own count, spares 13,202) | `run19_spares_metal_fix.rst` |
 | ci | landed RTL | global placement, early sign-off, floorplan check | - | - | - | - | - | - | `run2_pipelined_placement.rst` |
 
 `signoff.csv` holds the main figures of release 1.1's databases, written by
