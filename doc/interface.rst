@@ -314,10 +314,10 @@ handshake and lags the core by a few cycles of each clock.
 IDENT
 ~~~~~
 
-IDENT tells the layout revisions apart. The base and ECO revisions share
-their base layers and read the same value. Each of them also exists as a
-metal-fix revision, which differs from the base layers only in IDENT and in the
-value that a SWEEPS write of 0 stores.
+IDENT tells the layout revisions apart. The base and ECO revisions read the
+same value. Each of them also exists as a metal-fix revision, made in Metal1
+to Metal3 alone on its layers, which differs in function only in IDENT and in
+the value that a SWEEPS write of 0 stores.
 
 .. list-table::
    :header-rows: 1

@@ -448,31 +448,94 @@ def run(command):
 run('set_thread_count %d' % arguments.threads)
 run('set_routing_layers -signal Metal2-Metal3')
 run('global_route -allow_congestion')
-run('detailed_route -droute_end_iter 64 -verbose 0 -output_drc %s' % arguments.report.replace('.rpt', '_drc.rpt'))
+drc_report = arguments.report.replace('.rpt', '_drc.rpt')
+
+
 # Violations between two held nets come from their wiring as special wiring
 # in the scratch copy, whose own wires in the database are unchanged, so only
 # those that touch a changed net count. Sign-off's routing check judges the
 # result as a whole.
-violations = 0
-between_held = 0
-drc_report = arguments.report.replace('.rpt', '_drc.rpt')
-try:
-    text = open(drc_report).read()
-except FileNotFoundError:
-    text = ''
-for entry in re.findall(r'violation type: ([^\n]*)\n\s*srcs: ([^\n]*)', text):
-    sources = [item[4:] for item in entry[1].split() if item.startswith('net:')]
-    if any(name in changed_nets for name in sources):
-        violations += 1
-        report('violation: %s between %s' % (entry[0], ' '.join(entry[1].split())))
-    else:
-        between_held += 1
-total = int(design.evalTclString('detailed_route_num_drvs'))
-if total != violations + between_held:
-    fail('the router counts %d violations, its report lists %d' % (total, violations + between_held))
-report('detailed routing of the changed nets: %d violations on changed nets, %d between held wiring'
-       % (violations, between_held))
-if violations:
+def route_and_read():
+    run('detailed_route -droute_end_iter 64 -verbose 0 -output_drc %s' % drc_report)
+    found = []
+    between_held = 0
+    try:
+        text = open(drc_report).read()
+    except FileNotFoundError:
+        text = ''
+    pattern = r'violation type: ([^\n]*)\n\s*srcs: ([^\n]*)\n\s*bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)'
+    for kind, sources, *corners in re.findall(pattern, text):
+        names = [item[4:] for item in sources.split() if item.startswith('net:')]
+        if any(name in changed_nets for name in names):
+            found.append((kind, names, [int(round(float(value) * dbu)) for value in corners]))
+        else:
+            between_held += 1
+    total = int(design.evalTclString('detailed_route_num_drvs'))
+    if total != len(found) + between_held:
+        fail('the router counts %d violations, its report lists %d' % (total, len(found) + between_held))
+    report('detailed routing of the changed nets: %d violations on changed nets, %d between held wiring'
+           % (len(found), between_held))
+    return found
+
+
+# A violation that the router leaves is tried again with the held nets
+# beside it routed again too, where the metal-only rule allows, and the
+# changed nets in it routed from scratch.
+def releasable(net):
+    if net.getSigType() == 'CLOCK' or list(net.getBTerms()):
+        return False
+    if not all(inside(iterm.getInst().getBBox()) for iterm in net.getITerms()):
+        return False
+    for swire in net.getSWires():
+        for box in swire.getWires():
+            layer = box.getTechLayer()
+            if box.isVia():
+                via = box.getTechVia() or box.getBlockVia()
+                if {item.getTechLayer().getName() for item in via.getBoxes() if item.getTechLayer() is not None} \
+                        & set(arguments.held_layers):
+                    return False
+            elif layer is not None and layer.getName() in arguments.held_layers:
+                return False
+    return True
+
+
+found = route_and_read()
+room = int(2 * dbu)
+for attempt in range(2):
+    if not found:
+        break
+    again = set()
+    for kind, names, (left, bottom, right, top) in found:
+        report('violation: %s between %s' % (kind, ' '.join(names)))
+        again |= {name for name in names if name in changed_nets}
+        for net in scratch.getNets():
+            if not net.isSpecial() or net.getSigType() in ('POWER', 'GROUND') or net.getName() in changed_nets:
+                continue
+            near = False
+            for swire in net.getSWires():
+                for box in swire.getWires():
+                    if box.xMax() >= left - room and box.xMin() <= right + room \
+                            and box.yMax() >= bottom - room and box.yMin() <= top + room:
+                        near = True
+                        break
+                if near:
+                    break
+            if near and releasable(net):
+                for swire in list(net.getSWires()):
+                    odb.dbSWire.destroy(swire)
+                net.clearSpecial()
+                changed_nets.add(net.getName())
+                again.add(net.getName())
+    for name in again:
+        net = scratch.findNet(name)
+        if net.getWire() is not None:
+            odb.dbWire.destroy(net.getWire())
+    report('retry %d: %d nets routed again' % (attempt + 1, len(again)))
+    run('global_route -allow_congestion')
+    found = route_and_read()
+if found:
+    for kind, names, _ in found:
+        report('violation: %s between %s' % (kind, ' '.join(names)))
     fail('the changed nets did not route clean')
 
 # the new wiring into the database
@@ -483,6 +546,8 @@ def copy_wire(source_net, target_net):
     source = source_net.getWire()
     if source is None:
         fail('net %s was not routed' % source_net.getName())
+    if target_net.getWire() is not None:
+        odb.dbWire.destroy(target_net.getWire())
     wire = odb.dbWire.create(target_net)
     decoder = odb.dbWireDecoder()
     decoder.begin(source)
