@@ -138,8 +138,24 @@ copy with every other net held as special wiring, the nets over the used
 spares routed again, spares under unmovable wiring passed over, and inputs
 only from nets that may be routed again. Its last two violations on
 release 1.1-style spares were Metal2 spacings between nets that it had
-routed again, left after 64 iterations. The next step is a retry inside the
-same scratch session that also routes again the nets beside each violation
-that remains. No metal-fix database has routed clean yet, so neither
+routed again, left after 64 iterations. A retry inside the same scratch
+session, which also routes again the held nets beside each violation that
+remains (up to twice), was added last and has not been run. No metal-fix database has routed clean yet, so neither
 metal-fix configuration has been run; their targets stay open in
 ``signoff/pending``.
+
+Tests of the patch
+------------------
+
+``make bench-metal`` (the patched testbench on the patched RTL through
+``signoff --only design,bench``) passes all 12 runs in 39 s; CI runs it.
+``make metal-discriminate METAL_VIEW=rtl`` passes: the committed testbench on
+the patched RTL fails on the two IDENT checks and the legalization check
+alone, and the patched testbench on the committed RTL fails on those and on
+the SWEEPS read-back and the two SWEEPS_RUN checks alone. With
+``METAL_RUNS=patched`` the patched testbench on a release 1.1 repaired base
+netlist (Verilator, one random start) fails on the same six checks and
+nowhere else (3 minutes). Fed inputs that must fail (either testbench on its
+own RTL, an RTL with IDENT changed alone, an RTL with a further change of
+LENGTH), the check failed each time. The committed testbench has not run on
+a metal-fix netlist, since none exists.
