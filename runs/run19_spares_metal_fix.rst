@@ -133,6 +133,14 @@ passed over (13 on run19's base), and inputs are taken only from nets that
 the patch may route again, since 9,471 nets of the base carry wiring from
 Via3 up or a clock.
 
+``make metal`` on run19's repaired base with that form (67 nets over the
+used spares routed again, 18,763 instances in the copy) ended after
+49 minutes with 10 violations on changed nets (eight Metal2 spacings, two
+shorts), and the stage stopped as it must::
+
+    detailed routing of the changed nets: 10 violations on changed nets, 0 between held wiring
+    error: the changed nets did not route clean
+
 The committed stage is t1's second form, the nearest to clean: a scratch
 copy with every other net held as special wiring, the nets over the used
 spares routed again, spares under unmovable wiring passed over, and inputs
