@@ -10,7 +10,6 @@ set clock_balance_step 0.13
 set clock_balance_limit 6
 set clock_balance_late 0.25
 set clock_balance_slew 0.12
-set clock_balance_mean 2.9
 
 # latest rising arrival at a pin at the slow corner, as rise_arrival in
 # flow/scripts/clock_arrival.tcl, but without bringing the timing up to date
@@ -23,16 +22,16 @@ proc balance_update {} {
     sta::worst_slack_cmd max
 }
 
-proc balance_arrival {pin {min_max max}} {
+proc balance_arrival {pin} {
     set latest ""
-    set paths [[lindex [$pin vertices] 0] path_iterator rise $min_max]
+    set paths [[lindex [$pin vertices] 0] path_iterator rise max]
     while {[$paths has_next]} {
         set path [$paths next]
         if {![regexp {^\S+ slow } [$path tag]]} {
             continue
         }
         set time [sta::time_sta_ui [$path arrival]]
-        if {$latest eq "" || ($min_max eq "max" && $time > $latest) || ($min_max eq "min" && $time < $latest)} {
+        if {$latest eq "" || $time > $latest} {
             set latest $time
         }
     }
@@ -96,7 +95,6 @@ proc balance_insert {net count buffer_cell name} {
 
 proc clock_balance {buffer_cell} {
     global clock_balance_window clock_balance_step clock_balance_limit clock_balance_late clock_balance_slew
-    global clock_balance_mean
     set block [ord::get_db_block]
 
     set arrivals [dict create]
@@ -200,80 +198,23 @@ proc clock_balance {buffer_cell} {
         }
     }
 
-    # Each branch gets the whole number of steps nearest to its distance
-    # from the floor, as long as its latest register stays at or before the
-    # latest arrival, earliest branches first. Padding stops where the mean
-    # insertion delay would pass clock_balance_mean, since it is held to
-    # 3.0 ns at the slow corner. The mean is taken as the target check takes
-    # it, midway between each pin's early and late arrival at the slow
-    # corner, and each buffer is counted at its full step.
-    set total 0.0
-    dict for {key arrival} $arrivals {
-        set total [expr {$total + ($arrival + [balance_arrival [get_pins $key] min]) / 2.0}]
-    }
-    set registers [dict size $arrivals]
-    puts [format "clock_balance: mean insertion delay before padding %.3f ns" [expr {$total / $registers}]]
-    set order {}
+    set added 0
     foreach branch $branches {
         lassign $branch inst net
         set times [balance_registers $net $arrivals]
-        if {[llength $times] > 0} {
-            lappend order [list [tcl::mathfunc::min {*}$times] $inst $net $times]
-        }
-    }
-    set added 0
-    set padded {}
-    foreach item [lsort -real -index 0 $order] {
-        lassign $item earliest inst net times
-        set last [tcl::mathfunc::max {*}$times]
-        set count [expr {min($clock_balance_limit, int(($floor - $earliest) / $clock_balance_step + 0.5),
-                             int(($latest - $last) / $clock_balance_step))}]
-        set rise [expr {$count * $clock_balance_step * [llength $times] / $registers}]
-        if {$count >= 1 && ($total / $registers) + $rise > $clock_balance_mean} {
-            puts [format "clock_balance: %s left early, the mean insertion delay would pass %.2f ns" \
-                [$inst getName] $clock_balance_mean]
+        if {[llength $times] == 0} {
             continue
         }
+        set earliest [tcl::mathfunc::min {*}$times]
+        set last [tcl::mathfunc::max {*}$times]
+        set delay [expr {min($floor - $earliest, $latest - $last)}]
+        set count [expr {min($clock_balance_limit, int($delay / $clock_balance_step))}]
         if {$count >= 1} {
             balance_insert $net $count $buffer_cell clock_balance_
             incr added $count
-            set total [expr {$total + $count * $clock_balance_step * [llength $times]}]
-            lappend padded [list $inst $net]
             puts [format "clock_balance: %s, %d registers from %.3f to %.3f ns, %d buffers" \
                 [$inst getName] [llength $times] $earliest $last $count]
         }
-    }
-
-    # the padded branches timed again, and one more step where a branch is
-    # still more than half a step early and has room before the latest arrival
-    if {$added > 0} {
-        balance_update
-        foreach key [dict keys $arrivals] {
-            dict set arrivals $key [balance_arrival [get_pins $key]]
-        }
-        set again 0
-        foreach branch $padded {
-            lassign $branch inst net
-            set times [balance_registers $net $arrivals]
-            set earliest [tcl::mathfunc::min {*}$times]
-            set last [tcl::mathfunc::max {*}$times]
-            if {$floor - $earliest > $clock_balance_step / 2 && $last + $clock_balance_step <= $latest} {
-                balance_insert $net 1 $buffer_cell clock_balance_
-                incr again
-            }
-        }
-        incr added $again
-        if {$again > 0} {
-            balance_update
-            foreach key [dict keys $arrivals] {
-                dict set arrivals $key [balance_arrival [get_pins $key]]
-            }
-        }
-        set times [dict values $arrivals]
-        puts [format "clock_balance: after padding, latest arrivals %.3f to %.3f ns (spread %.3f, mean %.3f ns), %d branches given a further step" \
-            [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] \
-            [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}] \
-            [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] $again]
     }
     puts [format "clock_balance: latest register at %.3f ns, %d buffers added, %d buffers on late clock paths sized up" $latest $added $resized]
     incr added [balance_srams $buffer_cell]

@@ -1,13 +1,9 @@
-# hand-off views of the base, the ECO revision and the metal fix of each
+# hand-off views of the base and the ECO revision
 # the base as signed off: the flow's database after the routed repair stage
 HANDOFF_BASE_DB ?= $(ECO_RESULTS)/repair/6_final.odb
 HANDOFF_ECO_DB ?= $(ECO_RESULTS)/eco/6_final.odb
-HANDOFF_METAL_DB ?= $(ECO_RESULTS)/metal/6_final.odb
-HANDOFF_ECO_METAL_DB ?= $(ECO_RESULTS)/eco_metal/6_final.odb
 HANDOFF_BASE_PARASITICS ?= $(FLOW_ROOT)/build/signoff/callington_cov/parasitics
 HANDOFF_ECO_PARASITICS ?= $(FLOW_ROOT)/build/signoff/callington_cov_eco/parasitics
-HANDOFF_METAL_PARASITICS ?= $(FLOW_ROOT)/build/signoff/callington_cov_metal/parasitics
-HANDOFF_ECO_METAL_PARASITICS ?= $(FLOW_ROOT)/build/signoff/callington_cov_eco_metal/parasitics
 HANDOFF_OUT ?= $(FLOW_ROOT)/build/handoff
 HANDOFF_THREADS ?= 3
 
@@ -107,9 +103,7 @@ endef
 
 $(eval $(call handoff_revision,base,$(HANDOFF_BASE_DB),$(HANDOFF_BASE_PARASITICS),7.23379))
 $(eval $(call handoff_revision,eco,$(HANDOFF_ECO_DB),$(HANDOFF_ECO_PARASITICS),$(ECO_PERIOD)))
-$(eval $(call handoff_revision,metal,$(HANDOFF_METAL_DB),$(HANDOFF_METAL_PARASITICS),7.23379))
-$(eval $(call handoff_revision,eco_metal,$(HANDOFF_ECO_METAL_DB),$(HANDOFF_ECO_METAL_PARASITICS),$(ECO_PERIOD)))
 
-.PHONY: handoff handoff-base handoff-eco handoff-metal handoff-eco_metal
+.PHONY: handoff handoff-base handoff-eco
 
-handoff: handoff-base handoff-eco handoff-metal handoff-eco_metal
+handoff: handoff-base handoff-eco

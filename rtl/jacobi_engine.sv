@@ -275,7 +275,8 @@ module jacobi_engine (
             state   <= state_next;
             step    <= 9'd0;
             channel <= 2'd0;
-            sweeps  <= (limit < fitting) ? limit : fitting;
+            if (run_enable)
+                sweeps <= (limit < fitting) ? limit : fitting;
         end else begin
             state <= state_next;
             step  <= step + 9'd1;

@@ -37,7 +37,7 @@ module snap_stage (
     assign accept = snap_valid & snap_ready;
     assign align_start = (stage_chan == 2'd0) & stage_frame;
     assign eligible = run_enable & (aligned | align_start);
-    assign discard = stage_valid & ~run_restart & ~eligible;
+    assign discard = stage_valid & (run_restart | ~eligible);
     assign drain = take | discard;
     assign stage_hold = stage_valid & ~drain;
 
@@ -83,7 +83,7 @@ module snap_stage (
     always_ff @(posedge clk or negedge rst_n)
         if (!rst_n)
             stat_frame_error <= 1'b0;
-        else if (run_restart)
+        else if (run_restart & run_enable)
             stat_frame_error <= 1'b0;
         else if (take & stage_frame & (offer_index != 4'd0))
             stat_frame_error <= 1'b1;

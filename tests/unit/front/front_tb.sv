@@ -267,15 +267,27 @@ module front_tb;
     int next_chan = 0;
     int source_count [4];
     int misplace_marker = 0;
+    // 0: markers on the first snapshot of every block; 1: channel 0 with a
+    // marker on every snapshot; 2: no markers
+    int marker_mode = 0;
 
     logic snap_taken = 1'b0;
+    int last_chan = 0;
+    int last_frame = 0;
 
     always @(negedge clk)
         if (!snap_valid || snap_taken) begin
-            if (traffic != 0) begin
+            if (traffic != 0 && marker_mode == 1) begin
+                snap_valid <= 1'b1;
+                snap_chan <= 2'd0;
+                snap_frame <= 1'b1;
+                for (int w = 0; w < 8; w++)
+                    snap_data[32*w +: 32] <= $urandom;
+                source_count[0]++;
+            end else if (traffic != 0) begin
                 snap_valid <= 1'b1;
                 snap_chan <= 2'(next_chan);
-                snap_frame <= (source_count[next_chan] % 16 == 0);
+                snap_frame <= (source_count[next_chan] % 16 == 0) && marker_mode == 0;
                 if (misplace_marker != 0 && next_chan == 2 && source_count[2] % 16 != 0) begin
                     snap_frame <= 1'b1;
                     misplace_marker = 0;
@@ -295,6 +307,8 @@ module front_tb;
             model_restart(int'(run_enable), int'(run_length));
         if (snap_valid && snap_ready) begin
             accepted++;
+            last_chan = int'(snap_chan);
+            last_frame = int'(snap_frame);
             model_take(int'(snap_chan), int'(snap_frame), snap_data);
         end
     end
@@ -403,6 +417,45 @@ module front_tb;
             @(posedge clk);
     endtask
 
+    // a restart with a channel-0 marker transferred before it and none after
+    // it: the new run must not align, so no dump may follow. The marker is
+    // either held in the staging register behind a full corner turn (held
+    // output) or taken a few cycles before the restart (output free).
+    task automatic restart_after_marker(int held, int delay);
+        int granted_before;
+        if (held != 0) begin
+            grant_allowed = 0;
+            marker_mode = 1;
+            repeat (20000) @(posedge clk);
+            if (snap_ready || last_chan != 0 || last_frame != 1) begin
+                $display("front_tb: no channel-0 marker held in the staging register (ready %0d, channel %0d, marker %0d)",
+                         snap_ready, last_chan, last_frame);
+                errors++;
+            end
+            // the offer that was not taken is withdrawn
+            @(negedge clk);
+            marker_mode = 2;
+            snap_valid <= 1'b0;
+        end else begin
+            @(posedge clk);
+            while (!(snap_valid && snap_ready && snap_chan == 2'd0 && snap_frame))
+                @(posedge clk);
+            marker_mode = 2;
+            repeat (delay) @(posedge clk);
+        end
+        command(1, 1);
+        granted_before = granted;
+        repeat (200) @(posedge clk);
+        grant_allowed = 1;
+        repeat (2000) @(posedge clk);
+        if (granted != granted_before) begin
+            $display("front_tb: %0d dumps after a restart with no channel-0 marker after it (held %0d, delay %0d)",
+                     granted - granted_before, held, delay);
+            errors++;
+        end
+        marker_mode = 0;
+    endtask
+
     task automatic wait_marker_gap;
         while (source_count[0] % 16 < 3 || source_count[0] % 16 > 12)
             @(posedge clk);
@@ -494,11 +547,33 @@ module front_tb;
         command(1, 4);
         wait_integrations(8);
 
-        // misplaced marker
+        // a restart discards the snapshot in the staging register, so it
+        // never aligns on a marker transferred before it
+        wait_marker_gap();
+        command(1, 1);
+        wait_integrations(8);
+        restart_after_marker(1, 0);
+        for (int delay = 0; delay < 24; delay++) begin
+            wait_marker_gap();
+            command(1, 1);
+            wait_integrations(4);
+            restart_after_marker(0, delay);
+        end
+        wait_marker_gap();
+        command(1, 4);
+        wait_integrations(8);
+
+        // misplaced marker, kept through a stop and cleared by a start
         misplace_marker = 1;
         repeat (200) @(posedge clk);
         if (!frame_error) begin
             $display("front_tb: misplaced marker not flagged");
+            errors++;
+        end
+        command(0, 4);
+        repeat (20) @(posedge clk);
+        if (!frame_error) begin
+            $display("front_tb: frame error cleared by a stop");
             errors++;
         end
         wait_marker_gap();
