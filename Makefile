@@ -6,15 +6,13 @@ CONFIG := signoff/callington_cov.toml
 include flow/flow.mk
 include eco/eco.mk
 include handoff/handoff.mk
-include eco/metal/bench.mk
-include eco/metal/patch.mk
 
 .PHONY: all ci bench mutants coverage four-state unit model early check-floorplan signoff clean
 
 all: place
 
 # checks that every landing runs
-ci: unit bench-ci bench-metal four-state formal place early check-floorplan
+ci: unit bench-ci four-state formal place early check-floorplan
 
 # unit testbenches of the front end, engine, projection and control
 unit:
@@ -101,7 +99,7 @@ SIGNOFF_ARGS ?=
 
 ROUND_TABLE := build/signoff/rounds.rst
 
-.PHONY: own-checks signoff-base signoff-eco round-table breakdown signoff-base-revisions signoff-eco-revisions signoff-metal signoff-eco-metal
+.PHONY: own-checks signoff-base signoff-eco round-table breakdown
 
 $(FLOW_RESULTS)/6_final.gds:
 	$(MAKE) final
@@ -112,22 +110,8 @@ signoff: $(FLOW_RESULTS)/6_final.gds
 	status=0; \
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) -D variant=base --only parasitics --out $(SIGNOFF_BASE_OUT) || status=1; \
 	$(MAKE) repair REPAIR_PARASITICS=$(SIGNOFF_BASE_OUT)/parasitics || status=1; \
-	$(MAKE) patched-synth || status=1; \
-	$(MAKE) -k -j 2 --output-sync=line signoff-base-revisions signoff-eco-revisions || status=1; \
+	$(MAKE) -k -j 2 --output-sync=line signoff-base signoff-eco || status=1; \
 	$(MAKE) round-table || status=1; \
-	exit $$status
-
-# each branch: a revision, then the metal fix of it
-signoff-base-revisions:
-	status=0; \
-	$(MAKE) signoff-base || status=1; \
-	$(MAKE) signoff-metal || status=1; \
-	exit $$status
-
-signoff-eco-revisions:
-	status=0; \
-	$(MAKE) signoff-eco || status=1; \
-	$(MAKE) signoff-eco-metal || status=1; \
 	exit $$status
 
 signoff-base:
@@ -148,30 +132,6 @@ signoff-eco:
 		NETLIST=$(ECO_RESULTS)/eco/6_final.v SLOW_SPEF=$$slow FAST_SPEF=$$fast CORE_PERIOD=$(ECO_PERIOD) \
 		FOUR_STATE_DIR=build/netcheck_eco/four_state || status=1; \
 	exit $$status
-
-# metal fixes of both revisions, with the own checks on the patched RTL
-METAL_CONFIG := signoff/callington_cov_metal.toml
-SIGNOFF_METAL_OUT := build/signoff/callington_cov_metal
-ECO_METAL_CONFIG := signoff/callington_cov_eco_metal.toml
-SIGNOFF_ECO_METAL_OUT := build/signoff/callington_cov_eco_metal
-
-define signoff_metal
-	status=0; \
-	$(MAKE) $(1) || status=1; \
-	signoff run $(2) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out $(3) || status=1; \
-	slow=$(call spef_of,$(3),slow); fast=$(call spef_of,$(3),fast); \
-	if [ -z "$$slow" ] || [ -z "$$fast" ]; then echo "signoff: no extracted parasitics under $(3)"; status=1; fi; \
-	$(MAKE) -k own-checks NETCHECK=build/netcheck_$(4) DATABASE=$(ECO_RESULTS)/$(4)/6_final.odb \
-		NETLIST=$(ECO_RESULTS)/$(4)/6_final.v SLOW_SPEF=$$slow FAST_SPEF=$$fast CORE_PERIOD=$(5) \
-		FOUR_STATE_DIR=build/netcheck_$(4)/four_state FOUR_STATE_RTL=$(METAL_WORK)/src/rtl || status=1; \
-	exit $$status
-endef
-
-signoff-metal:
-	$(call signoff_metal,metal,$(METAL_CONFIG),$(SIGNOFF_METAL_OUT),metal,$(REPAIR_PERIOD))
-
-signoff-eco-metal:
-	$(call signoff_metal,eco-metal,$(ECO_METAL_CONFIG),$(SIGNOFF_ECO_METAL_OUT),eco_metal,$(ECO_PERIOD))
 
 own-checks: scan-shift check-targets four-state
 

@@ -25,15 +25,15 @@ ECO_ROUNDS ?= 1
 # while a round's design repair runs (round.tcl). A trial of ECO round 2 from
 # release 1.1's second release run ended at +0.151 ns with it on its own
 # extraction (sign-off's slack check on it: +0.152 ns setup, +0.053 ns hold),
-# against -0.526 ns without. On since release 1.2.
-ECO_DIODE_HOLD ?= 1
+# against -0.526 ns without. Off in the built flow, which is release 1.1's.
+ECO_DIODE_HOLD ?= 0
 # 1 routes globally again, before a round from a round's database repairs,
 # the nets whose stored routes miss a pin, which the resizer would otherwise
 # stop on (RSZ-0074) and the round hold as they are (round.tcl). An ECO round
 # from release 1.1's repaired base ended at +0.143 ns with it on its own
 # extraction (sign-off's slack check on it: +0.143 ns setup, +0.050 ns hold),
-# against +0.032 ns without. On since release 1.2.
-ECO_REROUTE_STALE ?= 1
+# against +0.032 ns without. Off in the built flow, which is release 1.1's.
+ECO_REROUTE_STALE ?= 0
 ECO_CORES ?= $(FLOW_CORES)
 # threads of each round, in order: detailed routing's result follows the
 # thread count, and these are the counts that built the signed-off databases
