@@ -10,7 +10,10 @@ module engine_tb;
     localparam int ROTATE_STATE = 5;
 
     logic clk = 1'b0;
-    logic rst_n = 1'b0;
+    // the reset falls at 1 ns, so that the engine's asynchronous reset
+    // acts while its gated clock is stopped
+    logic rst_n = 1'b1;
+    initial #1 rst_n = 1'b0;
     always #3.472 clk = ~clk;
 
     logic               run_restart = 1'b0;
@@ -404,6 +407,32 @@ module engine_tb;
         wait_cycles(5);
         rst_n = 1'b1;
         wait_cycles(5);
+
+        // the sweep count is 1 after a core reset and is set by starts alone:
+        // a stop or a resend with ENABLE = 0 leaves it as it is
+        if (stat_sweeps_run != 3'd1)
+            fail($sformatf("stat_sweeps_run %0d after reset, expected 1", stat_sweeps_run));
+        restart(1'b0, 2'd0, 3'd6, 12'd120);
+        wait_cycles(1);
+        if (stat_sweeps_run != 3'd1)
+            fail($sformatf("stat_sweeps_run %0d after a resend with ENABLE 0 (N 120), expected 1", stat_sweeps_run));
+        restart(1'b1, 2'd0, 3'd6, 12'd30);
+        wait_cycles(1);
+        if (stat_sweeps_run != 3'd2)
+            fail($sformatf("stat_sweeps_run %0d after a start at N 30, expected 2", stat_sweeps_run));
+        restart(1'b0, 2'd0, 3'd6, 12'd120);
+        wait_cycles(1);
+        if (stat_sweeps_run != 3'd2)
+            fail($sformatf("stat_sweeps_run %0d after a stop with N 120, expected 2", stat_sweeps_run));
+        restart(1'b0, 2'd2, 3'd6, 12'd30);
+        rst_n = 1'b0;
+        wait_cycles(3);
+        rst_n = 1'b1;
+        wait_cycles(2);
+        restart(1'b0, 2'd0, 3'd6, 12'd30);
+        wait_cycles(1);
+        if (stat_sweeps_run != 3'd1)
+            fail($sformatf("stat_sweeps_run %0d after a core reset and a resend with ENABLE 0 (N 30), expected 1", stat_sweeps_run));
 
         // sweep clamp at every start
         for (int index = 0; index < CLAMPS; index++) begin
