@@ -74,7 +74,8 @@ Running configuration
      - Meaning
    * - ``run_restart``
      - 1
-     - Pulse on every command (start, restart or stop); units discard their state
+     - Pulse on every command (start, restart or stop); units discard their state,
+       and ``snap_stage`` discards the snapshot in its staging register
    * - ``run_enable``
      - 1
      - The core runs; valid from the cycle of ``run_restart`` on
@@ -93,8 +94,9 @@ all loaded on the same edge, so every unit sees a command one cycle after
 ``cfg_sync`` issues it and no single register drives the whole block.
 
 Status back to ``cfg_sync``: ``stat_frame_error`` (sticky, from ``snap_stage``,
-cleared by ``run_restart``), ``stat_projected[3:0]`` and ``stat_sweeps_run[2:0]``
-(from ``cov_backend``).
+cleared by a start: ``run_restart`` with ``run_enable`` set),
+``stat_projected[3:0]`` and ``stat_sweeps_run[2:0]`` (from ``cov_backend``;
+1 after a core reset and loaded by a start alone).
 
 Dump interface
 --------------
