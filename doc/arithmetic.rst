@@ -145,7 +145,8 @@ in 16 bits. The new pivot diagonal keeps the trace exactly:
 with sign(0) = +1. For a positive semidefinite A the largest register values
 are about 54,000 in the phase run, 89,000 in the angle run, 79,600 in the
 half-angle run and 92,700 in the sine run, against 131,071. Every constant
-is its exact value rounded to the nearest integer, and the low operand bits of
+is its exact value rounded to the nearest integer, except 26980
+(K·2^14 = 26980.52), which is rounded down, and the low operand bits of
 the gain corrections are kept, because a bias in c² + \|s\|² would grow the norm
 of every column of V by the same fraction in each of its 90 rotations.
 
@@ -471,7 +472,9 @@ printed by ``tests/unit/backend/run.sh``:
      - 10,368
 
 The limit of 10,368 cycles is the dump spacing at N = 36, the shortest length
-that runs with k > 0. The limit of 288 cycles is the dump spacing at N = 1.
+that runs with k > 0. The limit of 288 cycles is the dump spacing at N = 1 and
+applies with k = 0. With k > 0 every dump, raw ones included, has the 10,368
+cycles.
 
 Error against double precision
 ------------------------------

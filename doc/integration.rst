@@ -124,9 +124,12 @@ Port budgets count from the mean clock arrival at the block's port registers.
    * - AHB-Lite inputs and outputs
      - ``hclk``
      - 9 ns of 20 ns
-   * - ``core_rst_n``, ``hresetn``
+   * - ``core_rst_n``
      - asynchronous
-     - released through synchronizers inside the block
+     - released through a synchronizer inside the block
+   * - ``hresetn``
+     - ``hclk``
+     - asserted asynchronously and released synchronously to ``hclk``
 
 These figures hold in both revisions, so the router's timing does not change
 with the ECO.
@@ -138,7 +141,9 @@ Clocks and resets
 driver no weaker than ``sg13g2_buf_8``. The block's own clock root is frozen with
 the base revision, so its insertion delay (given with the views) is the same in
 the ECO revision. Each reset must be held low for at least 4 cycles of its own
-clock with both clocks running (see :doc:`interface`).
+clock with both clocks running, and at power-up ``hresetn`` must be asserted no
+later than the release of ``core_rst_n`` (see :doc:`interface`, Clocks and
+resets).
 
 Insertion delays of the repaired base of release 1.1 (its release run,
 ``make check-targets`` on sign-off's extraction, from the clock

@@ -34,7 +34,8 @@ Both resets are asserted asynchronously and released through a two-flop
 synchronizer in their own domain. While ``scan_mode`` is high the synchronizers
 are bypassed. Each reset must be held low for at least 4 cycles of its own
 clock, with both clocks running. The two resets may be applied alone, together
-or overlapping in any order.
+or overlapping in any order. At power-up, ``hresetn`` must be asserted no
+later than the release of ``core_rst_n``.
 
 Snapshot input
 --------------
@@ -63,10 +64,12 @@ Snapshot input
 
 A snapshot is transferred on a rising edge of ``core_clk`` at which
 ``snap_valid`` and ``snap_ready`` are both high. ``snap_ready`` is driven from a
-register and does not depend on ``snap_valid`` in the same cycle. The block
-takes at most one snapshot in 18 cycles (LANES = 8). The router may offer the
-four channels in any order, but the throughput below assumes the usual order
-0, 1, 2, 3, 0, and so on.
+register and does not depend on ``snap_valid`` in the same cycle. Sustained,
+the block takes one snapshot in 18 cycles (LANES = 8). A single snapshot can be
+taken sooner, and discarded snapshots as often as every second cycle. The
+router may withdraw or change an offer that has not been taken. The router may
+offer the four channels in any order, but the throughput below assumes the
+usual order 0, 1, 2, 3, 0, and so on.
 
 ``snap_ready`` is low while ``core_rst_n`` or its synchronized release is
 active, so no snapshot is taken while the datapath is in reset. While the block
@@ -240,7 +243,10 @@ register already holds, and the core acts on every command in the order written.
 With no earlier command in flight, a command reaches the core within 170 ns of
 its address phase at the nominal clock rates. A command whose data phase is cut
 off by ``hresetn`` is dropped whole.
-A restart behaves exactly as a stop followed by a start.
+A restart behaves exactly as a stop followed by a start. A snapshot transferred
+from the address phase of a CONTROL write until 170 ns after the end of its
+data phase may belong to the run before or after the command. Later snapshots
+belong to the run after it.
 
 CONFIG
 ~~~~~~
@@ -290,7 +296,7 @@ STATUS
    * - 3
      - CONFIG_PENDING
      - CONFIG has been written since the last command with ENABLE = 1 (the resend
-       after a core reset counts as such a command)
+       after a core reset counts as such a command when CONTROL.ENABLE is 1)
    * - 4
      - FRAME_ERROR
      - A frame marker fell on a snapshot that is not the first of a block (sticky until the next start)
@@ -309,7 +315,8 @@ STATUS
      - Read as 0
 
 Status from the core crosses to the ``hclk`` domain through a four-phase
-handshake and lags the core by a few cycles of each clock.
+handshake and lags the core by at most 10 ``hclk`` cycles plus 6 ``core_clk``
+cycles.
 
 IDENT
 ~~~~~
@@ -371,7 +378,8 @@ and takes its vectors then. A vector write for channel c waits while a dump of
 channel c is between the start of its pass and its last entry, and a pass of
 channel c waits while a vector write for channel c is in progress. A dump is
 therefore projected either entirely with the old vectors or entirely with the
-new ones.
+new ones. A dump's read-and-clear pass starts after the last snapshot of its
+integration is taken and before its first entry is sent.
 
 The sweeps run in each decomposition are the SWEEPS limit clamped to the number
 that finishes within two integrations of the dump at the running N, and never
@@ -405,13 +413,14 @@ reset, the ``hclk`` side sends the value of CONTROL and CONFIG again as a
 command, so the core runs with what the registers show. A command that reaches
 the core while it is in reset is dropped, because this resend replaces it.
 CORE_RESET stays set until the core has reported status after the reset and
-has taken the resend, about 12 ``hclk`` cycles after the reset ends. While it is
+has taken the resend, within 16 ``hclk`` cycles after the reset ends. While it is
 set, STATUS shows 0 in the fields that come from the core.
 
 A reset of ``hclk`` alone returns the registers to their reset values. It does
 not touch the datapath, which keeps running with the configuration it took at
 its last start. STATUS then shows ENABLED from the core while CONTROL reads 0. A
 command in flight at the reset is either delivered whole or not at all, and the
-core never captures a mixture of old and new fields.
+core never captures a mixture of old and new fields. CORE_RESET and the fields
+from the core keep their values through it.
 
-A reset of both clears everything.
+Both resets, when they overlap, clear everything.

@@ -88,7 +88,7 @@ recorded in the README with the synthesis run that gave it.
      - 36 blocks
    * - largest diagonal sum
      - 4,095 × 16 × 2 × 128²
-     - 2,147,000,320 < 2³¹
+     - 2,146,959,360 < 2³¹
 
 The eigen engine's budgets, measured in its unit testbench
 (``tests/unit/engine/run.sh``), are below. The sweep clamp that keeps a refresh
@@ -110,7 +110,7 @@ within two integrations at short N is given in :doc:`arithmetic`.
      - 24,840
      -
    * - six sweeps with copy and vector write, D(S) = 446 + L + 24,840 S
-     - 149,490 (copy latency L = 2)
+     - 149,488 (copy latency L = 2)
      - 276,480 at N = 120
    * - shortest N for six sweeps
      - 65 blocks

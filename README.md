@@ -51,7 +51,7 @@ lock, setup (+0.282 ns at the slow corner), hold (+0.051 ns), clocks,
 electrical, routing, antennas, LVS, DRC, IR drop, power (124.72 mW against the
 goal of 130 mW), cell area (1,275,576 um² against the goal of 1,300,000 um²),
 gate-level simulation, the mutants and the record. The project's own checks
-pass: scan shift, the four-state simulation and `make check-targets` (the
+pass: scan shift, the four-state simulation (on the RTL) and `make check-targets` (the
 `core_clk` arrival spread 0.738 ns against 0.8 ns, every SRAM clock within
 0.5 to 1.0 ns of its capture registers).
 
@@ -61,7 +61,7 @@ macros and clock root unchanged; `signoff run signoff/callington_cov_eco.toml
 --release` gives SIGNOFF PASS on it: 31 checks pass, among them setup
 (+0.033 ns at the slow corner), hold (+0.051 ns), frozen, equivalence, LVS,
 DRC, IR drop and power (129.92 mW with the workload at 6.94444 ns, against
-the goal of 136 mW). Scan shift, four-state and `make check-targets` pass on
+the goal of 136 mW). Scan shift, four-state (on the RTL) and `make check-targets` pass on
 it as well.
 
 The RTL is frozen with the outline given in `doc/plan.rst` (Floorplan): core
@@ -112,7 +112,7 @@ record was then renewed from the release run's own databases (`signoff run
 | raw dump at N = 1 | 288 cycles | 141 | `tests/unit/backend/run.sh` |
 | line and branch coverage | 90% / 90% | 99.59% (1,952 of 1,960) / 98.67% (815 of 826) | release run; bench-ci |
 | mutants (all / control) | 85% / 70% | 93.3% (28 of 30) / 95% (19 of 20); the three survivors are proved to change no port | release run, `make formal` |
-| no control output unknown after reset | - | pass, both resets asserted together and released in either order | `make four-state` in the release run |
+| no control output unknown after reset (RTL) | - | pass, both resets asserted together and released in either order | `make four-state` on the RTL in the release run |
 | cells at synthesis (planned size about 68,000, LANES = 8) | 93,000 (1.5 x 62,000) | 67,930 without buffers and ties | CI |
 | starting utilization and aspect | 52%, about 2:1 | 52.0%, 1.99 (core 2,709.60 x 1,360.80 um) | CI |
 | routing overflow and wirelength at global route | 0 | 0, 6.67 m | release run, flow |
@@ -137,7 +137,7 @@ record was then renewed from the release run's own databases (`signoff run
 | ECO revision at 144 MHz: whole sign-off at 6.94444 ns | SIGNOFF PASS | SIGNOFF PASS, 31 checks | release run, ECO |
 | ECO revision: setup at 6.94 ns, hold, instances added or moved | 0, 0, at most 4% | +0.033 ns, +0.051 ns, 0.03% of the base (one round) | release run, ECO; `eco/count_changes.tcl` |
 | ECO revision: power at 6.94444 ns (goal of release 1.1) | 136 mW | 129.92 mW (release 1.0: 156.74 mW) | release run, ECO |
-| ECO revision: scan shift, four-state, check_targets | pass | pass, pass, pass (spread 0.738 ns, `u_proj` 0.697 ns) | release run, ECO own checks |
+| ECO revision: scan shift, four-state (on the RTL), check_targets | pass | pass, pass, pass (spread 0.738 ns, `u_proj` 0.697 ns) | release run, ECO own checks |
 
 "bench-ci" is `make bench-ci` (`signoff run --only
 lock,design,bench,mutants,coverage`) on the frozen RTL. "release run, base"
@@ -219,10 +219,12 @@ Known weaknesses of the checks:
   race, not on the design: a channel 0 marker offered before a start and held
   by back-pressure could be taken while the start was still crossing to the
   core. The bench now holds the start back while such a marker waits. The
-  interface specification does not say which run a snapshot taken during a
-  command's crossing belongs to, so that case is not tested; a stop written
-  while a marker is held, and a core reset in mid-traffic with a marker held,
-  still trip the bench's rule.
+  interface specification (CONTROL) says that a snapshot transferred while a
+  command crosses may belong to the run before or after it; the front end's
+  unit bench restarts with a channel-0 marker held in the staging register,
+  and with one taken 0 to 23 cycles before the restart, and no dump may
+  follow. A stop written while a marker is held, and a core reset in
+  mid-traffic with a marker held, still trip the top-level bench's rule.
 - The four-state simulation asserts both resets together; a reset of one
   domain alone while the other runs is exercised only in the two-state bench.
 - The shift mode times `scan_en` against both clocks, and the hold of its
@@ -258,8 +260,8 @@ Signed off at the release:
   signoff/callington_cov_eco.toml --release` gives SIGNOFF PASS, 31 checks
   passed (setup +0.043 ns, hold +0.036 ns, power 156.74 mW, 0.03% of the
   base's instances added or moved).
-- Own checks on both: scan shift through all 8 chains and the four-state
-  simulation pass.
+- Own checks on both: scan shift through all 8 chains pass, and the
+  four-state simulation, which runs on the RTL, passes.
 
 Not met or not judged at the release:
 
@@ -356,7 +358,7 @@ Verilog, KLayout and Python 3 with NumPy.
 | `make ci` | the test command: unit testbenches, `signoff run --only lock,design,bench,mutants,coverage`, the patched testbench on the patched RTL (`make bench-metal`), the four-state simulation, the mutant proofs, the flow through global placement, `signoff run --early` on the placed database, and the floorplan and scan-target check |
 | `make unit` | unit testbenches of the front end, engine, projection and control |
 | `make bench`, `make coverage` | the top-level testbench, and its coverage, through `signoff` |
-| `make four-state` | Icarus simulation with the kit's cell and SRAM models: no control output unknown after reset |
+| `make four-state` | Icarus simulation of the RTL with the kit's cell and SRAM models: no control output unknown after reset; it compiles the RTL whichever revision's own checks call it |
 | `make place`, `make cts`, `make route`, `make final` | the flow stages in `build/flow` |
 | `make placed-timing` | setup at the slow corner on the placed database after a scratch repair, at 7.23 and 6.94 ns |
 | `make signoff` | the flow to GDS, the parasitics that `signoff` extracts from it, the routed repair stage and the patched RTL's synthesis; then two branches side by side: `signoff run signoff/callington_cov.toml` on the repaired database in both modes and corners with the own checks on its netlist and extracted parasitics, followed by the base's metal fix with `signoff run signoff/callington_cov_metal.toml` and its own checks; and the ECO rounds, `signoff run signoff/callington_cov_eco.toml` and the own checks on the ECO revision, followed by its metal fix with `signoff/callington_cov_eco_metal.toml` (release 1.1's two revisions took 3 hours 23 minutes in its release run; the four of release 1.2 have not yet run through); `SIGNOFF_ARGS=--release` judges both by the release bars, `SIGNOFF_ARGS=--record` writes `runs/signoff.csv`; it ends with the round table (`make round-table`, each repair and ECO round's verdict and figures from sign-off's reports) |
