@@ -585,25 +585,25 @@ round's figures. Nothing was run for the review.
        measured after insertion, so a branch can stay up to 0.78 ns before
        the latest register and the 0.8 ns spread is not met by construction.
      - high
-     - Since release 1.2 each branch gets the nearest whole number of steps
-       that keeps its latest register at or before the latest arrival. The
-       padded branches are then timed again, and one still more than half a
-       step early gets one more buffer. The round prints the spread and mean
-       that it measures after padding.
-     - ``make check-targets`` on each round's extraction; the padding lines
-       of each repair round's log
+     - At commit c56173b (release 1.2 work) each branch got the nearest whole
+       number of steps that keeps its latest register at or before the
+       latest arrival, the padded branches were timed again, and one still
+       more than half a step early got one more buffer. Main builds release
+       1.1's balancing again, which rounds down, so E1 is open there.
+     - open: ``make check-targets`` on each round's extraction; the padding
+       lines of each repair round's log
    * - E2
      - Balancing only adds delay, and the mean insertion delay (at most
        3.0 ns) is not watched while it pads.
      - medium
-     - Since release 1.2 the branches are padded earliest first, and a branch
-       whose padding would take the mean insertion delay past 2.9 ns is left
-       as it is and reported. The mean is taken as ``make check-targets``
-       takes it, midway between each register's early and late arrival at
-       the slow corner: the first repair round of the release 1.2 base, which
-       took it from the latest arrivals (2.88 ns before padding), left 24
-       branches early and ended at a spread of 1.247 ns.
-     - ``make check-targets``, insertion rows at every corner
+     - At commit c56173b (release 1.2 work) the branches were padded earliest
+       first, and a branch whose padding would take the mean insertion delay
+       past 2.9 ns was left as it was and reported, the mean taken midway
+       between each register's early and late arrival at the slow corner
+       (run19: mean 2.901 ns, spread 1.088 ns). Main builds release 1.1's
+       balancing again, which does not watch the mean.
+     - open: run20's repaired base has a mean insertion delay of 3.075 ns
+       against 3.0 ns (``make check-targets``; ``signoff/pending``)
    * - E3
      - The SDC takes each port's reference register from the arrivals before
        balancing, so a round that pads repairs its port paths against a mean
@@ -664,7 +664,8 @@ Review of release 1.1
 ---------------------
 
 Release 1.1 (commit 3ac0a28) was reviewed with its release run before spare
-cells and metal fixes were added in release 1.2.
+cells and metal fixes were added as release 1.2 work (at commit c56173b,
+outside the flow that main builds).
 
 .. list-table::
    :header-rows: 1
@@ -687,16 +688,20 @@ cells and metal fixes were added in release 1.2.
        ``callington_cov_eco_metal``, whose ``[frozen]`` table holds
        ``base_layers`` and every layer from Via3 up, have not run, because
        the patch's routing on Metal2 and Metal3 is not yet clean
-       (``runs/run19_spares_metal_fix.rst``)
+       (``runs/run19_spares_metal_fix.rst``). The spare sets and the patch
+       stage are not in the flow that main builds; they run at commit
+       c56173b.
    * - R7
      - The ECO revision meets 6.94444 ns by 0.033 ns. Its round held 15 nets
        whose stored routes missed a pin, one of them at the start of the worst
        path, and the fix (``ECO_REROUTE_STALE``, +0.143 ns on the same round)
        was off in the released flow, as was ``ECO_DIODE_HOLD``.
      - medium
-     - Both options are on in ``eco/eco.mk`` since release 1.2.
-     - open: run19's ECO round stopped on GRT-0228 in its rebuffer-chain
-       removal, so no ECO revision of release 1.2 has been signed off
+     - Both options were on in ``eco/eco.mk`` at commit c56173b. Main builds
+       release 1.1's flow again, with both off.
+     - open: run19's ECO round with both on stopped on GRT-0228 in its
+       rebuffer-chain removal; run20's ECO round with both off ended at
+       +0.076 ns (``runs/run20_run_control.rst``)
    * - R8
      - The chip cannot test the ten SRAMs. Their BIST inputs are tied
        inactive inside the block, and no port or register reaches them or
@@ -711,10 +716,12 @@ cells and metal fixes were added in release 1.2.
      - The balancing's findings E1 and E2 bear directly on a base that is
        built again with spares in its rows.
      - medium
-     - E1 and E2 are closed in ``eco/clock_balance.tcl`` (see their rows).
-     - run19's repair rounds: the mean insertion delay is held (2.901 ns), but
-       the spread is missed (1.088 ns), because the cap on the mean stops the
-       padding against a late ungated trunk; open in ``signoff/pending``
+     - E1 and E2 were closed in ``eco/clock_balance.tcl`` at commit c56173b
+       (see their rows); main builds release 1.1's balancing again.
+     - open: run19 (c56173b) held the mean (2.901 ns) and missed the spread
+       (1.088 ns); run20 (release 1.1's balancing) missed both the spread
+       (0.825 ns) and the mean (3.075 ns), the latest registers being on
+       three channel leaves; ``signoff/pending``
    * - R10
      - The README called density "unjudged" on the release databases, as if
        a check were missing.

@@ -8,18 +8,17 @@ the chip's AHB-Lite fabric from its west edge.
 Hand-off views
 --------------
 
-``make handoff`` writes the views of four layouts: the base at 7.23379 ns
-under ``build/handoff/base/``, the ECO revision at 6.94444 ns under
-``build/handoff/eco/``, and the metal fix of each under
-``build/handoff/metal/`` and ``build/handoff/eco_metal/`` at the same periods.
-``make handoff-base`` (``-eco``, ``-metal``, ``-eco_metal``) writes one alone. Each view
+``make handoff`` writes the views of two layouts: the base at 7.23379 ns
+under ``build/handoff/base/`` and the ECO revision at 6.94444 ns under
+``build/handoff/eco/``. ``make handoff-base`` (``-eco``) writes one alone. Each view
 is written from the revision's final database (for the base, the one after
 the routed repair stage) or copied from its sign-off run, and a revision whose database or sign-off parasitics are missing stops
-the target. None of the views is kept in the repository. The views of
-release 1.1 were built by ``make handoff`` in the checkout of its release
-run, from the databases and extraction of that run; ``cov_valid``'s
-clock-to-output in the base's models is 3.35 ns at the slow corner and
-1.39 ns at the fast corner (at the least output load of the tables).
+the target. None of the views is kept in the repository. The views of the
+databases that main builds were made by ``make handoff`` in the checkout of
+run20, from the databases and extraction of that run; ``cov_valid``'s
+clock-to-output in the base's models is 3.54 ns at the slow corner and
+1.46 ns at the fast corner (at the least output load of the tables; release
+1.1: 3.35 and 1.39 ns), which follows the later insertion delay.
 
 .. list-table::
    :header-rows: 1
@@ -77,19 +76,10 @@ timing must read each corner's SPEF with the matching netlist.
 Revisions and spare cells
 -------------------------
 
-The metal-fix revisions differ from the layouts they start from in Metal1 to
-Metal3 and Via1 and Via2 alone: every cell, fill included, keeps its place,
-and every layer from Via3 up is unchanged, so five masks are made again. They
-read IDENT as 0x434F_0101 against 0x434F_0100 on the base layers, so that
-software can tell them apart, and store a CONFIG.SWEEPS write of 0 as 6
-(:doc:`interface`). Their ports, pins, pin order, outline and timing budgets
-are those of the layout they start from.
-
-The base carries 68 spare sets of 22 cells for further metal fixes
-(:doc:`plan`, Spare cells). They are ``dont_touch`` and named
-``spare_SET_CELL_COPY``, their inputs are tied low by their own tie cells and
-their outputs are open, so the chip's tools must keep them. The netlists of
-the views contain them.
+The block is delivered as the base and the ECO revision. Neither carries
+spare cells, and no metal-fix revision is built: the spare sets and the
+metal-fix stage (:doc:`plan`, Spare cells) are outside the flow that main
+builds and run at commit c56173b. Both revisions read IDENT as 0x434F_0100.
 
 The block is delivered without metal fill. Sign-off judges the kit's density
 rules only on a filled chip, so fill and density are the chip's. The block's
@@ -145,9 +135,9 @@ clock with both clocks running, and at power-up ``hresetn`` must be asserted no
 later than the release of ``core_rst_n`` (see :doc:`interface`, Clocks and
 resets).
 
-Insertion delays of the repaired base of release 1.1 (its release run,
-``make check-targets`` on sign-off's extraction, from the clock
-port to the registers' clock pins):
+Insertion delays of the repaired base that main builds (run20, ``make
+check-targets`` on sign-off's extraction, from the clock port to the
+registers' clock pins):
 
 .. list-table::
    :header-rows: 1
@@ -156,15 +146,17 @@ port to the registers' clock pins):
      - Slow corner, mean (least to most)
      - Fast corner, mean (least to most)
    * - ``core_clk``
-     - 2.887 ns (2.673 to 3.411)
-     - 1.216 ns (1.090 to 1.431)
+     - 3.075 ns (2.765 to 3.590)
+     - 1.273 ns (1.136 to 1.496)
    * - ``hclk``
-     - 0.758 ns (0.733 to 0.771)
-     - 0.316 ns (0.307 to 0.322)
+     - 0.772 ns (0.751 to 0.805)
+     - 0.321 ns (0.313 to 0.332)
 
-Release 1.0 had 2.414 ns (2.140 to 3.031) for ``core_clk`` at the slow
-corner. The SRAM clock pins stand 0.585 to 0.893 ns before their own capture
-registers at the slow corner (``u_proj`` 0.699 ns). The ECO revision may
+The plan holds the mean at the slow corner to 3.0 ns and the spread to
+0.8 ns, which run20 misses (``signoff/pending``); release 1.1 had 2.887 ns
+(2.673 to 3.411) and release 1.0 2.414 ns (2.140 to 3.031). The SRAM clock
+pins stand 0.517 to 0.847 ns before their own capture registers at the slow
+corner (``u_proj`` 0.658 ns). The ECO revision may
 resize clock buffers, so
 its views carry its own figures.
 
@@ -178,18 +170,18 @@ block is the Metal1 rails joined straight to TopMetal1 straps (2.2 um wide,
 75.6 um pitch), and over each SRAM Metal5 straps across its Metal4 supply pins,
 joined to TopMetal1.
 
-Static drop of the repaired base of release 1.1 in sign-off's IR check (the
-base's whole run in its release run), with every one of the 108
-TopMetal1 pin shapes of a net taken as an ideal supply: worst 2.20 mV on
-``VDD`` and 1.70 mV on ``VSS``, 0.18% and 0.14% of 1.2 V, against 3% a rail.
+Static drop of the repaired base that main builds in sign-off's IR check
+(run20, the base's whole run), with every one of the 108 TopMetal1 pin
+shapes of a net taken as an ideal supply: worst 1.72 mV on ``VDD`` and
+2.00 mV on ``VSS``, 0.14% and 0.17% of 1.2 V, against 3% a rail.
 The chip's own drop down to
 those straps adds to it.
 
-The base draws 124.72 mW on the bench workload at 138.24 MHz in the same run
-(clock network 26.51 mW, registers 43.40 mW, SRAMs 34.60 mW, combinational
-logic 20.21 mW, leakage 0.02 mW), from sign-off's power check on the typical
-corner. The ECO revision draws 129.92 mW with the workload at 6.94444 ns
-(clock network 27.62 mW), and its worst drop is 2.29 mV on ``VDD``.
+The base draws 124.76 mW on the bench workload at 138.24 MHz in the same run
+(clock network 26.46 mW, registers 43.35 mW, SRAMs 34.59 mW, combinational
+logic 20.36 mW, leakage 0.02 mW), from sign-off's power check on the typical
+corner. The ECO revision draws 129.96 mW with the workload at 6.94444 ns
+(clock network 27.56 mW), and its worst drop is 2.09 mV on ``VSS``.
 
 Test
 ----
@@ -210,10 +202,12 @@ block.
 Known misses
 ------------
 
-- Release 1.1 signs off both revisions with every own check passing. The ECO
-  revision meets 6.94444 ns by 0.033 ns at the slow corner, so the chip's
-  own derate on the block's paths has little room at 144 MHz; the base meets
-  7.23379 ns by 0.282 ns.
+- The databases that main builds (run20) meet 7.23379 ns by 0.279 ns (base)
+  and 6.94444 ns by 0.076 ns (ECO revision) at the slow corner, and hold by
+  0.022 ns at the fast corner, so the chip's own derate on the block's paths
+  has little room at 144 MHz. Their ``core_clk`` insertion delay misses the
+  plan: mean 3.075 ns against 3.0 ns and spread 0.825 ns against 0.8 ns at
+  the slow corner (``signoff/pending``).
 - The SRAMs are black boxes to DRC and LVS (the kit's macro), and their BIST
   inputs are tied inactive inside the block.
 - The chip cannot test the SRAMs. Their BIST inputs are tied inactive, and

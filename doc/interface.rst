@@ -266,8 +266,8 @@ CONFIG
    * - 26:24
      - SWEEPS
      - Sweep limit, 1 to 6. Writes of 1 to 6 are stored as written and a write
-       of 7 stores 6. A write of 0 stores 1 on the base layers and 6 in the
-       metal-fix revision.
+       of 7 stores 6. A write of 0 stores 1 on the base layers and would store
+       6 in a metal-fix revision (see IDENT).
    * - others
      - reserved
      - Read as 0
@@ -322,9 +322,11 @@ IDENT
 ~~~~~
 
 IDENT tells the layout revisions apart. The base and ECO revisions read the
-same value. Each of them also exists as a metal-fix revision, made in Metal1
-to Metal3 alone on its layers, which differs in function only in IDENT and in
-the value that a SWEEPS write of 0 stores.
+same value. A metal-fix revision of either, made in Metal1 to Metal3 alone on
+its layers, differs in function only in IDENT and in the value that a SWEEPS
+write of 0 stores. No metal-fix revision is built at present: the block is
+delivered as the base and the ECO revision (:doc:`integration`, Revisions and
+spare cells).
 
 .. list-table::
    :header-rows: 1

@@ -564,7 +564,13 @@ placements this left 1,437 ``sg13g2_tiehi`` and 180 ``sg13g2_tielo`` for
 Spare cells
 ~~~~~~~~~~~
 
-The base carries spare gates, so that a functional fix found after its masks
+Spare cells are not in the flow that main builds: the base and ECO revision
+are built with release 1.1's flow, and ``flow/scripts/spares.tcl`` and the
+metal-fix stage (``eco/metal``) stay in the tree outside the build. They run
+at commit c56173b, where global placement sources the script (run19). This
+section gives their plan.
+
+A base built with them carries spare gates, so that a functional fix found after its masks
 are made can be built by reconnecting them on Metal1 to Metal3 and Via1 and
 Via2 alone, five masks instead of every one. A spare set holds the gates that
 a control fix usually needs: inverters, NAND and NOR for any two-input

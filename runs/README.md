@@ -82,13 +82,15 @@ something have a record beside this table.
 | stale routes trial | the release run's repaired base, ECO round 1 with `ECO_REROUTE_STALE=1`, 7 threads | 31 nets routed globally again, none held on RSZ-0074 (the release run's round: 15 held); round end +0.143 ns; `signoff run --only parasitics,slack,electrical,clocks` (`-D round=eco1`): all pass, setup +0.143 ns, hold +0.050 ns; 0.06% of the base | +0.143 | 0 | +0.050 | - | - | - | `release_1_1.rst` |
 | release 1.1 extra DRC | the release run's databases, second checkout of 3ac0a28 | `signoff run ... --only drc` without `--release`, base `-j 4` and ECO `-j 3`, 03:00 to 05:06: both pass, 862 KLayout rules, GDS against the database; density not checked | - | - | - | - | 0 | - | `release_1_1.rst` |
 | run19 | release 1.2 flow with 68 spare sets (d58a52a onwards), working folder | flow to GDS with no routing violation; repair rounds -0.154, +0.255, +0.255 ns; `signoff --only parasitics,slack` on the repaired base: setup +0.255 ns, hold -0.015 ns (one SRAM input); `make check-targets`: spread 1.088 ns and `u_ct1` 0.472 ns fail; ECO round stopped on GRT-0228; metal patch trials t1 to t6 | +0.255 | 0 | -0.015 | 0 | 0 | 1,294,188 (own count, spares 13,202) | `run19_spares_metal_fix.rst` |
+| run20 | run-control mend, release 1.1's flow (clean checkout of d616b20, `make signoff SIGNOFF_ARGS=--release`) | flow to GDS; repair rounds +0.193, +0.264, +0.279 ns; base and ECO whole runs `--release`: FAIL on the record alone (`excepted_endpoints` 20,648 against 20,646); own checks: scan shift and four-state pass, `make check-targets` fails spread 0.825 ns and mean insertion delay 3.075 ns on both; ECO round +0.076 ns, 0.04% | +0.279 | 0 | +0.022 | 0 | 0 | 1,286,239 | `run20_run_control.rst` |
+| run20 record | run20's databases, checkouts of d616b20 | `signoff run ... -j 8 --record` (base) and `-j 7 --record` (ECO) with every check but DRC, side by side, each writing its own rows: 28 and 29 passed, none failed | +0.279 | 0 | +0.022 | - | - | 1,286,239 | `run20_run_control.rst` |
+| run20 release bars | run20's databases, checkout of 627c6f0 (the renewed record) | `signoff run ... --release`, base `-j 8` and ECO `-j 7` side by side: SIGNOFF PASS on both, 30 and 31 checks passed, the record 17 of 17 on each, figures equal to the first whole runs | +0.279 | 0 | +0.022 | - | 0 | 1,286,239 | `run20_run_control.rst` |
 | ci | landed RTL | global placement, early sign-off, floorplan check | - | - | - | - | - | - | `run2_pipelined_placement.rst` |
 
-`signoff.csv` holds the main figures of release 1.1's databases, written by
-`signoff` itself with `--record`: the release run (attempt 3) could not
-record, so a second checkout of 3ac0a28 reading the same build folder ran
-`signoff run signoff/callington_cov.toml -j 4 --record --only` and then
-`signoff run signoff/callington_cov_eco.toml -j 8 --record --only` with every
-check but DRC (which records no figure), on the release run's databases. The
-release run's own record check had passed 17 of 17 items on both revisions
-against attempt 2's figures, which the file held before.
+`signoff.csv` holds the main figures of run20's databases (the base and ECO
+revision that main builds), written by `signoff` itself with `--record`: a
+run with `--release` cannot record, so two checkouts of d616b20 reading
+run20's build folder ran `signoff run signoff/callington_cov.toml -j 8
+--record --only` and `signoff run signoff/callington_cov_eco.toml -j 7
+--record --only` with every check but DRC (which records no figure), each
+writing its own configuration's rows, which were joined into one file.
