@@ -19,14 +19,17 @@ The run
 
 A fresh clone of d616b20, an empty build folder and an unmodified copy of the
 lock beside it: ``make signoff SIGNOFF_ARGS=--release`` from 21:51 UTC
-(2026-12-27) to 01:15 UTC, 3 hours 24 minutes, exit status 2.
+(2026-12-27) to 01:15 UTC, 3 hours 24 minutes; it ended with make's error on
+the ``signoff`` target (``Error 1`` from its recipe), since the record
+check and ``make check-targets`` failed.
 
 - Synthesis and flow to GDS, 58 minutes (21:51 to 22:49): 142,869 cells at
   synthesis, no routing violation after the antenna repair.
 - Sign-off's extraction of the flow's base (``--only parasitics``); on it
-  ``make check-targets`` (run by hand in the working folder) gave a spread of
+  ``make check-targets`` (run by hand in run20's checkout) gave a spread of
   1.375 ns (2.192 to 3.567 ns) and a mean insertion delay of 2.801 ns at the
-  slow corner, with ``u_bank0`` 0.494 ns before its capture registers.
+  slow corner, with ``u_bank0`` and ``u_bank1`` 0.494 and 0.4997 ns before
+  their capture registers.
 - Repair rounds (7, 7 and 8 threads), 1 hour 35 minutes (22:52 to 00:27),
   with their own extraction by corner at the end of each:
 

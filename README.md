@@ -39,7 +39,7 @@ same databases then gave SIGNOFF PASS for the base (30 checks passed) and
 for the ECO revision (31 passed), the record 17 of 17 on each. Of the own checks, scan shift and the four-state simulation
 (on the RTL) pass on both revisions, and `make check-targets` fails the `core_clk` arrival spread (0.825 ns against 0.8 ns) and the mean
 insertion delay (3.075 ns against 3.0 ns) at the slow corner on both, so
-`make signoff` exits 2. Both stand in `signoff/pending` with their cause:
+`make signoff` ends with an error. Both stand in `signoff/pending` with their cause:
 the 23 latest registers hang on three channel leaves of the SRAM channels,
 and release 1.1's balancing pads the gated branches towards them. `make
 handoff` in run20's checkout built the views of both revisions. The figures
