@@ -130,10 +130,8 @@ Clocks and resets
 ``core_clk`` and ``hclk`` are asynchronous and each must reach the block from a
 driver no weaker than ``sg13g2_buf_8``. The block's own clock root is frozen with
 the base revision, so its insertion delay (given with the views) is the same in
-the ECO revision. Each reset must be held low for at least 4 cycles of its own
-clock with both clocks running, and at power-up ``hresetn`` must be asserted no
-later than the release of ``core_rst_n`` (see :doc:`interface`, Clocks and
-resets).
+the ECO revision. The resets' minimum lengths and the overlap that they need at
+power-up are the interface's rule (:doc:`interface`, Clocks and resets).
 
 Insertion delays of the repaired base that main builds (run20, ``make
 check-targets`` on sign-off's extraction, from the clock port to the

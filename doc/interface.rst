@@ -34,8 +34,8 @@ Both resets are asserted asynchronously and released through a two-flop
 synchronizer in their own domain. While ``scan_mode`` is high the synchronizers
 are bypassed. Each reset must be held low for at least 4 cycles of its own
 clock, with both clocks running. The two resets may be applied alone, together
-or overlapping in any order. At power-up, ``hresetn`` must be asserted no
-later than the release of ``core_rst_n``.
+or overlapping in any order. At power-up, ``core_rst_n`` must be released at
+least 3 ``hclk`` cycles after ``hresetn`` is asserted.
 
 Snapshot input
 --------------
@@ -425,4 +425,7 @@ command in flight at the reset is either delivered whole or not at all, and the
 core never captures a mixture of old and new fields. CORE_RESET and the fields
 from the core keep their values through it.
 
-Both resets, when they overlap, clear everything.
+Both resets clear everything when ``core_rst_n`` is released at least 3
+``hclk`` cycles after ``hresetn`` is asserted. With less overlap, the core may
+take the values that CONTROL and CONFIG held before ``hresetn`` fell, as when a
+reset of ``core_clk`` alone is followed by one of ``hclk`` alone.
