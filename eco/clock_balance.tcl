@@ -5,12 +5,11 @@
 # therefore delayed here, on the round's own extraction, and buffers that
 # extraction found too small for their net are sized up on the latest paths.
 
-set clock_balance_window 0.60
+set clock_balance_window 0.65
 set clock_balance_step 0.13
 set clock_balance_limit 6
 set clock_balance_late 0.25
 set clock_balance_slew 0.12
-set clock_balance_trunk_keep 5
 
 # latest rising arrival at a pin at the slow corner, as rise_arrival in
 # flow/scripts/clock_arrival.tcl, but without bringing the timing up to date
@@ -94,107 +93,9 @@ proc balance_insert {net count buffer_cell name} {
     }
 }
 
-# The tree builder delays the whole ungated register tree (its root buffer
-# clkbuf_regs_0_core_clk) behind a series of single-load buffers, to match the
-# gated branches as it saw them. On run20's base before repair, that series
-# held six buffers (0.80 ns at the slow corner), the ungated registers arrived
-# at a mean of 3.110 ns and the three backend gates' 3,386 registers at 2.47
-# to 2.53 ns; the balancing below then delayed those gates by up to five
-# buffers, and the repaired base's mean insertion delay came to 3.075 ns
-# against a limit of 3.0. One buffer of the series is taken out here while it
-# holds more than clock_balance_trunk_keep, so the ungated tree arrives about
-# 0.13 ns earlier and the gated branches are delayed less. A later round finds
-# the series at clock_balance_trunk_keep and leaves it. Returns the number of
-# buffers removed.
-proc trunk_shorten {} {
-    global clock_balance_trunk_keep
-    set block [ord::get_db_block]
-    set root [$block findInst clkbuf_regs_0_core_clk]
-    if {$root eq "NULL"} {
-        error "clock_balance: the register tree's root clkbuf_regs_0_core_clk is missing"
-    }
-    # the series, from the root upward: each buffer drives one load only
-    set series {}
-    set input [$root findITerm A]
-    while {1} {
-        set net [$input getNet]
-        set driver ""
-        set loads 0
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set driver $iterm
-            } elseif {[$iterm isInputSignal]} {
-                incr loads
-            }
-        }
-        if {$driver eq "" || $loads != 1} {
-            break
-        }
-        set inst [$driver getInst]
-        if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
-            break
-        }
-        lappend series $inst
-        set input [$inst findITerm A]
-    }
-    puts "clock_balance: [llength $series] single-load buffers in series ahead of the register tree"
-    if {[llength $series] <= $clock_balance_trunk_keep} {
-        return 0
-    }
-    # the last buffer of the series, next to the root, is taken out: the root
-    # then hangs on the net that fed it
-    set inst [lindex $series 0]
-    set name [$inst getName]
-    set feed [[$inst findITerm A] getNet]
-    set output [[$inst findITerm X] getNet]
-    set root_input [$root findITerm A]
-    $root_input disconnect
-    [$inst findITerm A] disconnect
-    [$inst findITerm X] disconnect
-    odb::dbInst_destroy $inst
-    odb::dbNet_destroy $output
-    $root_input connect $feed
-    puts "clock_balance: $name taken out of the series ahead of the register tree"
-    return 1
-}
-
-# buffers whose registers are all late
-# A buffer on the clock path of a late register, all of whose registers below
-# it are late too, is sized up to the largest buffer whatever its slew: on
-# run20's repaired base, the 23 latest registers (3.45 to 3.59 ns, against a
-# median of 3.06) hung on the SRAM channel leaves of clkbuf_leaf_1, _48 and
-# _49_core_clk_regs, whose wires run around an SRAM, and no buffer on their
-# paths was over clock_balance_slew. A buffer that also drives registers that
-# are not late is left as it is, so that they do not come earlier still.
-proc late_subtrees {arrivals late_from} {
-    set block [ord::get_db_block]
-    set sized 0
-    foreach inst [$block getInsts] {
-        set master [[$inst getMaster] getName]
-        if {![string match sg13g2_buf_* $master] || $master eq "sg13g2_buf_16"} {
-            continue
-        }
-        set output [$inst findITerm X]
-        if {$output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} {
-            continue
-        }
-        set times [balance_registers [$output getNet] $arrivals]
-        if {[llength $times] == 0 || [tcl::mathfunc::min {*}$times] < $late_from} {
-            continue
-        }
-        replace_cell [get_cells [$inst getName]] sg13g2_buf_16
-        incr sized
-        puts [format "clock_balance: %s sized up, %d late registers from %.3f to %.3f ns" [$inst getName] \
-            [llength $times] [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
-    }
-    return $sized
-}
-
 proc clock_balance {buffer_cell} {
     global clock_balance_window clock_balance_step clock_balance_limit clock_balance_late clock_balance_slew
     set block [ord::get_db_block]
-
-    set removed [trunk_shorten]
 
     set arrivals [dict create]
     set latest 0.0
@@ -240,7 +141,6 @@ proc clock_balance {buffer_cell} {
             set net [[sta::sta_to_db_net [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == input"]]] getName]
         }
     }
-    incr resized [late_subtrees $arrivals [expr {$latest - $clock_balance_late}]]
     if {$resized > 0} {
         balance_update
         set latest 0.0
@@ -316,7 +216,7 @@ proc clock_balance {buffer_cell} {
                 [$inst getName] [llength $times] $earliest $last $count]
         }
     }
-    puts [format "clock_balance: latest register at %.3f ns, %d buffers added, %d buffers on late clock paths sized up, %d taken out of the trunk" $latest $added $resized $removed]
+    puts [format "clock_balance: latest register at %.3f ns, %d buffers added, %d buffers on late clock paths sized up" $latest $added $resized]
     incr added [balance_srams $buffer_cell]
     return $added
 }
@@ -333,86 +233,9 @@ proc clock_balance {buffer_cell} {
 # them is reported only: a tap is never moved up the tree here.
 set clock_balance_sram_offset 0.75
 set clock_balance_sram_high 0.95
-set clock_balance_sram_low 0.55
-
-# An SRAM pin less than clock_balance_sram_low before its capture registers
-# comes earlier, a step at a time, up to three steps: a buffer in series on
-# its own net (a delay buffer of the flow or of an earlier round) is taken
-# out, and where none is left, the tap buffer that drives its net moves up to
-# the net that feeds the tap's own driver, if that driver is a buffer (a pin
-# never leaves the clock gate that drove it) and the net has room within the
-# fanout limit. Taking a buffer out of the register tree's trunk
-# (trunk_shorten) brings the capture registers about 0.13 ns earlier, which
-# on run20's repaired base would leave u_bank0's pin 0.39 ns before them.
-proc sram_earlier {inst} {
-    set block [ord::get_db_block]
-    set clock_iterm [$inst findITerm A_CLK]
-    set net [$clock_iterm getNet]
-    set driver ""
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            set driver $iterm
-        }
-    }
-    if {$driver eq ""} {
-        return ""
-    }
-    set buffer [$driver getInst]
-    if {![string match sg13g2_buf_* [[$buffer getMaster] getName]]} {
-        return ""
-    }
-    set feed [[$buffer findITerm A] getNet]
-    set feed_loads 0
-    set feed_driver ""
-    foreach iterm [$feed getITerms] {
-        if {[$iterm isOutputSignal]} {
-            set feed_driver $iterm
-        } elseif {[$iterm isInputSignal]} {
-            incr feed_loads
-        }
-    }
-    # a series buffer: the net that feeds it has only it as a load, and its
-    # driver is itself a buffer of this pin
-    if {$feed_loads == 1 && $feed_driver ne "" &&
-        ([string match sram_clock_delay_* [$buffer getName]] || [string match clock_balance_sram_* [$buffer getName]])} {
-        set name [$buffer getName]
-        $clock_iterm disconnect
-        [$buffer findITerm A] disconnect
-        [$buffer findITerm X] disconnect
-        odb::dbInst_destroy $buffer
-        odb::dbNet_destroy $net
-        $clock_iterm connect $feed
-        return "$name taken out"
-    }
-    # the tap moves up a level
-    if {$feed_driver eq ""} {
-        return ""
-    }
-    set parent_buffer [$feed_driver getInst]
-    if {![string match sg13g2_buf_* [[$parent_buffer getMaster] getName]]} {
-        return ""
-    }
-    set parent [[$parent_buffer findITerm A] getNet]
-    if {$parent eq "NULL"} {
-        return ""
-    }
-    set parent_loads 0
-    foreach iterm [$parent getITerms] {
-        if {[$iterm isInputSignal]} {
-            incr parent_loads
-        }
-    }
-    if {$parent_loads >= 8} {
-        return ""
-    }
-    set tap_input [$buffer findITerm A]
-    $tap_input disconnect
-    $tap_input connect $parent
-    return "[$buffer getName] moved from [$feed getName] to [$parent getName]"
-}
 
 proc balance_srams {buffer_cell} {
-    global clock_balance_step clock_balance_limit clock_balance_sram_offset clock_balance_sram_high clock_balance_sram_low
+    global clock_balance_step clock_balance_limit clock_balance_sram_offset clock_balance_sram_high
     set block [ord::get_db_block]
     set added 0
     foreach inst [$block getInsts] {
@@ -443,16 +266,6 @@ proc balance_srams {buffer_cell} {
         }
         set capture [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
         set early [expr {$capture - [balance_arrival [get_pins $name/A_CLK]]}]
-        for {set step 0} {$step < 3 && $early < $clock_balance_sram_low} {incr step} {
-            set done [sram_earlier $inst]
-            if {$done eq ""} {
-                break
-            }
-            balance_update
-            set before $early
-            set early [expr {$capture - [balance_arrival [get_pins $name/A_CLK]]}]
-            puts [format "clock_balance: %s %.3f ns before its capture registers, %s, now %.3f ns" $name $before $done $early]
-        }
         if {$early <= $clock_balance_sram_high} {
             if {$early < 0.5} {
                 puts [format "clock_balance: %s only %.3f ns before its capture registers" $name $early]
