@@ -585,25 +585,28 @@ round's figures. Nothing was run for the review.
        measured after insertion, so a branch can stay up to 0.78 ns before
        the latest register and the 0.8 ns spread is not met by construction.
      - high
-     - At commit c56173b (release 1.2 work) each branch got the nearest whole
-       number of steps that keeps its latest register at or before the
-       latest arrival, the padded branches were timed again, and one still
-       more than half a step early got one more buffer. Main builds release
-       1.1's balancing again, which rounds down, so E1 is open there.
-     - open: ``make check-targets`` on each round's extraction; the padding
-       lines of each repair round's log
+     - Each branch gets the nearest whole number of steps that keeps its
+       latest register at or before the latest arrival, the padded branches
+       are timed again, and one still more than half a step early gets one
+       more buffer (``eco/clock_balance.tcl``, commit 054b169; first written
+       at c56173b).
+     - ``make check-targets`` on each round's extraction and on the whole
+       runs' (run21, ``runs/run21_clock_targets.rst``); the padding lines of
+       each repair round's log
    * - E2
      - Balancing only adds delay, and the mean insertion delay (at most
        3.0 ns) is not watched while it pads.
      - medium
-     - At commit c56173b (release 1.2 work) the branches were padded earliest
-       first, and a branch whose padding would take the mean insertion delay
-       past 2.9 ns was left as it was and reported, the mean taken midway
-       between each register's early and late arrival at the slow corner
-       (run19: mean 2.901 ns, spread 1.088 ns). Main builds release 1.1's
-       balancing again, which does not watch the mean.
-     - open: run20's repaired base has a mean insertion delay of 3.075 ns
-       against 3.0 ns (``make check-targets``; ``signoff/pending``)
+     - The branches are padded earliest first, and a branch whose padding
+       would take the mean insertion delay past 2.9 ns is left as it was and
+       reported, the mean taken midway between each register's early and
+       late arrival at the slow corner (as first written at c56173b; run19:
+       mean 2.901 ns, spread 1.088 ns). The cause of the high mean is taken
+       away as well: the buffers next to the ungated tree's root are taken
+       out until four of the six single-load buffers ahead of it remain
+       (commit 054b169).
+     - ``make check-targets`` on each round's extraction and on the whole
+       runs' (run21, ``runs/run21_clock_targets.rst``)
    * - E3
      - The SDC takes each port's reference register from the arrivals before
        balancing, so a round that pads repairs its port paths against a mean
@@ -635,8 +638,13 @@ round's figures. Nothing was run for the review.
        is left as it is, and an SRAM clock less than 0.5 ns before its
        capture registers is only printed.
      - low
-     - open: count the registers that no branch covers and stop on an SRAM
-       below 0.5 ns
+     - Registers on a net that also drives clock buffers get a buffer of
+       their own when they come more than half a step before the floor, so
+       that the padding covers them, and an SRAM clock less than 0.55 ns
+       before its capture registers is brought earlier, a delay buffer taken
+       out or its tap moved up a level (commit 054b169). Open: one that stays
+       below 0.5 ns after three steps is still only printed, and an SRAM
+       clock net with a diode is still left as it is.
      - ``make check-targets`` fails on an SRAM offset outside 0.5 to 1.0 ns
    * - E7
      - Every buffer of a chain starts on the driver's pin, and legalization
@@ -716,12 +724,13 @@ outside the flow that main builds).
      - The balancing's findings E1 and E2 bear directly on a base that is
        built again with spares in its rows.
      - medium
-     - E1 and E2 were closed in ``eco/clock_balance.tcl`` at commit c56173b
-       (see their rows); main builds release 1.1's balancing again.
-     - open: run19 (c56173b) held the mean (2.901 ns) and missed the spread
-       (1.088 ns); run20 (release 1.1's balancing) missed both the spread
-       (0.825 ns) and the mean (3.075 ns), the latest registers being on
-       three channel leaves; ``signoff/pending``
+     - E1 and E2 are closed in ``eco/clock_balance.tcl`` (commit 054b169;
+       see their rows), which main builds; the spare cells are not.
+     - run21 (054b169, no spare cells): mean insertion delay 2.921 ns and
+       spread 0.670 ns on the repaired base (``make check-targets``), after
+       run19 (c56173b) held the mean (2.901 ns) and missed the spread
+       (1.088 ns) and run20 (release 1.1's balancing) missed both. A base
+       with spare cells has not been built with this balancing.
    * - R10
      - The README called density "unjudged" on the release databases, as if
        a check were missing.

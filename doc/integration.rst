@@ -13,9 +13,10 @@ under ``build/handoff/base/`` and the ECO revision at 6.94444 ns under
 ``build/handoff/eco/``. ``make handoff-base`` (``-eco``) writes one alone. Each view
 is written from the revision's final database (for the base, the one after
 the routed repair stage) or copied from its sign-off run, and a revision whose database or sign-off parasitics are missing stops
-the target. None of the views is kept in the repository. The views of the
-databases that main builds were made by ``make handoff`` in the checkout of
-run20, from the databases and extraction of that run; ``cov_valid``'s
+the target. None of the views is kept in the repository. ``make handoff``
+has not yet been run on the databases that main builds (run21); the last
+views were made in the checkout of run20, from the databases and extraction
+of that run; ``cov_valid``'s
 clock-to-output in the base's models is 3.54 ns at the slow corner and
 1.46 ns at the fast corner (at the least output load of the tables; release
 1.1: 3.35 and 1.39 ns), which follows the later insertion delay.
@@ -133,7 +134,7 @@ the base revision, so its insertion delay (given with the views) is the same in
 the ECO revision. The resets' minimum lengths and the overlap that they need at
 power-up are the interface's rule (:doc:`interface`, Clocks and resets).
 
-Insertion delays of the repaired base that main builds (run20, ``make
+Insertion delays of the repaired base that main builds (run21, ``make
 check-targets`` on sign-off's extraction, from the clock port to the
 registers' clock pins):
 
@@ -144,17 +145,17 @@ registers' clock pins):
      - Slow corner, mean (least to most)
      - Fast corner, mean (least to most)
    * - ``core_clk``
-     - 3.075 ns (2.765 to 3.590)
-     - 1.273 ns (1.136 to 1.496)
+     - 2.921 ns (2.737 to 3.407)
+     - 1.210 ns (1.126 to 1.458)
    * - ``hclk``
-     - 0.772 ns (0.751 to 0.805)
+     - 0.773 ns (0.751 to 0.805)
      - 0.321 ns (0.313 to 0.332)
 
 The plan holds the mean at the slow corner to 3.0 ns and the spread to
-0.8 ns, which run20 misses (``signoff/pending``); release 1.1 had 2.887 ns
-(2.673 to 3.411) and release 1.0 2.414 ns (2.140 to 3.031). The SRAM clock
-pins stand 0.517 to 0.847 ns before their own capture registers at the slow
-corner (``u_proj`` 0.658 ns). The ECO revision may
+0.8 ns; run20 had 3.075 ns (2.765 to 3.590), release 1.1 2.887 ns (2.673 to
+3.411) and release 1.0 2.414 ns (2.140 to 3.031). The SRAM clock pins stand
+0.637 to 0.846 ns before their own capture registers at the slow corner
+(``u_ct0`` the least). The ECO revision may
 resize clock buffers, so
 its views carry its own figures.
 
@@ -169,17 +170,17 @@ block is the Metal1 rails joined straight to TopMetal1 straps (2.2 um wide,
 joined to TopMetal1.
 
 Static drop of the repaired base that main builds in sign-off's IR check
-(run20, the base's whole run), with every one of the 108 TopMetal1 pin
-shapes of a net taken as an ideal supply: worst 1.72 mV on ``VDD`` and
-2.00 mV on ``VSS``, 0.14% and 0.17% of 1.2 V, against 3% a rail.
+(run21, the base's whole run), with every one of the 108 TopMetal1 pin
+shapes of a net taken as an ideal supply: worst 1.81 mV, 0.15% of 1.2 V,
+against 3% a rail (run20: 1.72 mV on ``VDD`` and 2.00 mV on ``VSS``).
 The chip's own drop down to
 those straps adds to it.
 
-The base draws 124.76 mW on the bench workload at 138.24 MHz in the same run
-(clock network 26.46 mW, registers 43.35 mW, SRAMs 34.59 mW, combinational
-logic 20.36 mW, leakage 0.02 mW), from sign-off's power check on the typical
-corner. The ECO revision draws 129.96 mW with the workload at 6.94444 ns
-(clock network 27.56 mW), and its worst drop is 2.09 mV on ``VSS``.
+The base draws 126.85 mW on the bench workload at 138.24 MHz in the same run
+(clock network 28.46 mW, registers 43.36 mW, SRAMs 34.59 mW, combinational
+logic 20.44 mW, leakage 0.02 mW), from sign-off's power check on the typical
+corner. The ECO revision draws 132.14 mW with the workload at 6.94444 ns
+(clock network 29.64 mW), and its worst drop is 1.89 mV.
 
 Test
 ----
@@ -200,12 +201,11 @@ block.
 Known misses
 ------------
 
-- The databases that main builds (run20) meet 7.23379 ns by 0.279 ns (base)
-  and 6.94444 ns by 0.076 ns (ECO revision) at the slow corner, and hold by
-  0.022 ns at the fast corner, so the chip's own derate on the block's paths
-  has little room at 144 MHz. Their ``core_clk`` insertion delay misses the
-  plan: mean 3.075 ns against 3.0 ns and spread 0.825 ns against 0.8 ns at
-  the slow corner (``signoff/pending``).
+- The databases that main builds (run21) meet 7.23379 ns by 0.293 ns (base)
+  and 6.94444 ns by 0.103 ns (ECO revision) at the slow corner, and hold by
+  0.023 ns at the fast corner, so the chip's own derate on the block's paths
+  has little room at 144 MHz. Their port skew is 0.486 ns at the slow
+  corner against sign-off's 0.5 ns.
 - The SRAMs are black boxes to DRC and LVS (the kit's macro), and their BIST
   inputs are tied inactive inside the block.
 - The chip cannot test the SRAMs. Their BIST inputs are tied inactive, and

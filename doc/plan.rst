@@ -527,19 +527,38 @@ and the ungated tree 0.28 ns after it: a spread of 1.196 ns that the balancing
 at the tree could not see, and after repair 1.374 ns with five port registers
 0.525 ns after the mean. Each repair round therefore balances once more on the
 extraction that it starts from (``eco/clock_balance.tcl``), ahead of its
-timing repairs. First, every buffer on the clock path of a register within
-0.25 ns of the latest whose output slew exceeds 120 ps at the slow corner
-becomes ``sg13g2_buf_16``. Then every clock gate, and every leaf of the
-ungated tree, gets ``sg13g2_buf_4`` in series at its output, one for each
-whole step of 0.13 ns between its earliest register and a floor 0.65 ns
-before the latest register, at most six in a round, and never so many that
-its own latest register passes the latest one. A branch therefore gets its
-first buffer only when it starts 0.78 ns before the latest register. The
-buffers in series drive the branch's whole net, so an SRAM tap below a gate
-moves with its capture registers. Last, an SRAM clock pin that arrives more
-than 0.95 ns before its own capture registers gets ``sg13g2_buf_4`` in series
-on its own tap net, toward the planned 0.75 ns, and its capture registers
-are read after the branches have been delayed. These steps read the timer's
+timing repairs. First, the buffers next to the ungated tree's root
+(``clkbuf_regs_0_core_clk``) are taken out of the single-load series ahead
+of it until four remain. The tree builder puts six there (0.80 ns at the
+slow corner), to match the gated branches as it saw them; on run20's base
+before repair they held the ungated registers at a mean of 3.11 ns while the
+three backend gates' 3,386 registers arrived at 2.47 to 2.53 ns, and padding
+those gates toward the latest register took the mean insertion delay past
+3.0 ns (``runs/run21_clock_targets.rst``). A later round finds four and
+leaves them. Then every buffer on the clock path of a register within 0.25 ns
+of the latest whose output slew exceeds 120 ps at the slow corner becomes
+``sg13g2_buf_16``, and so does every clock buffer all of whose registers are
+within 0.25 ns of the latest, such as the SRAM channel leaves whose wires run
+around an SRAM. Registers on a clock net that also drives clock buffers
+belong to no branch; where the earliest of them comes more than half a step
+before the floor (0.60 ns before the latest register), they get a buffer of
+their own, whose net is then a leaf. Then every clock gate, and every leaf
+of the ungated tree, earliest first, gets ``sg13g2_buf_4`` in series at its
+output: the whole number of steps of 0.13 ns nearest to the distance from
+its earliest register to the floor, at most six in a round, and never so
+many that its own latest register passes the latest one. Padding stops where
+the mean insertion delay, counted at 0.13 ns a buffer, would pass 2.9 ns,
+and the branch is reported. The padded branches are then timed again, and
+one still more than half a step before the floor gets one more buffer where
+it has room. The buffers in series drive the branch's whole net, so an SRAM
+tap below a gate moves with its capture registers. Last, each SRAM clock pin
+is set against its own capture registers, which are read after the branches
+have been delayed. A pin that arrives more than 0.95 ns before them gets
+``sg13g2_buf_4`` in series on its own tap net, toward the planned 0.75 ns. A
+pin less than 0.55 ns before them comes earlier, up to three steps: a delay
+buffer in series on its tap net is taken out, or where none is left, its tap
+buffer moves up to the net that feeds the tap's own driver, if that driver
+is a buffer and the net has room within the fanout limit. These steps read the timer's
 latest arrival at the slow corner, while the targets above are judged on the
 midway of the earliest and latest arrival. ECO rounds do not balance, so
 their only changes to the tree are the gate buffers and register moves that

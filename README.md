@@ -9,7 +9,7 @@ out with up to two interferer directions projected out. It is one flat block in
 IHP SG13G2 with ten 256x64 SRAMs, built for 138.24 MHz (base revision) and to
 be raised to 144 MHz by timing ECO on the routed base database.
 
-![routed layout of the base that main builds: run20's repaired base](doc/layout.png)
+![routed layout of the base that main builds: run21's repaired base](doc/layout.png)
 
 The specification is in `doc/` (reStructuredText): `plan.rst` (size,
 floorplan, clocking, sizes and margins), `interface.rst` (ports, registers,
@@ -28,22 +28,28 @@ keeps its value through a stop or a resend with ENABLE = 0
 engine's unit benches hold a test for each fault that fails on the RTL
 before the mend.
 
-The layout was built again for it (run20, `runs/run20_run_control.rst`):
-one `make signoff SIGNOFF_ARGS=--release` from a clean checkout of d616b20
-with an empty build folder and an unmodified copy of the lock beside it, 3
-hours 24 minutes. Both revisions failed only the record check, on one count
-that the new netlist moved (20,648 excepted endpoints against release 1.1's
-20,646). The record was renewed from run20's databases (`signoff run ...
---record` on every check but DRC), and `signoff run ... --release` on the
-same databases then gave SIGNOFF PASS for the base (30 checks passed) and
-for the ECO revision (31 passed), the record 17 of 17 on each. Of the own checks, scan shift and the four-state simulation
-(on the RTL) pass on both revisions, and `make check-targets` fails the `core_clk` arrival spread (0.825 ns against 0.8 ns) and the mean
-insertion delay (3.075 ns against 3.0 ns) at the slow corner on both, so
-`make signoff` ends with an error. Both stand in `signoff/pending` with their cause:
-the 23 latest registers hang on three channel leaves of the SRAM channels,
-and release 1.1's balancing pads the gated branches towards them. `make
-handoff` in run20's checkout built the views of both revisions. The figures
-in this section and in the targets table are run20's.
+The layout was built again for it (run20, `runs/run20_run_control.rst`),
+and then its repair stage again with a new clock balancing in the repair
+rounds (run21, `runs/run21_clock_targets.rst`, commit 054b169): the buffers
+next to the ungated register tree's root are taken out until four of the six
+single-load buffers ahead of it remain, clock buffers whose registers are
+all late are sized up, early registers on nets that also drive clock
+buffers get a leaf of their own, branches are padded by the nearest whole
+number of steps while the mean insertion delay stays under 2.9 ns, and an
+SRAM clock less than 0.55 ns before its capture registers is brought
+earlier. run21 is one `make signoff SIGNOFF_ARGS=--release` in a fresh
+clone of 054b169 with an unmodified copy of the lock beside it, whose build
+folder held run20's flow base and nothing else (no file that the flow reads
+has changed since run20), 3 hours 2 minutes; it exited 0. Both whole runs
+give SIGNOFF PASS, the record 17 of 17 against `runs/signoff.csv` as
+committed (run20's figures), and every own check passes on both revisions:
+scan shift, the four-state simulation (on the RTL) and `make
+check-targets`, with the `core_clk` mean insertion delay at 2.921 ns and the
+arrival spread at 0.670 ns at the slow corner (run20: 3.075 and 0.825 ns).
+`signoff/pending` is empty. `make handoff` has not been run on run21's
+databases; the views of run20's are the last built. The figures in this
+section and in the targets table are run21's unless a row names run20,
+whose flow base run21 shares.
 
 Main is not a release. Release 1.1 (commit 3ac0a28) is the latest release
 and carries the three run-control faults, as does release 1.0 (3edf548).
@@ -59,19 +65,19 @@ c56173b (run19, `runs/run19_spares_metal_fix.rst`), which is not signed off.
 Base revision (138.24 MHz, 7.23379 ns): signed off. `signoff run
 signoff/callington_cov.toml --release` gives SIGNOFF PASS on the repaired database (variant `repair`,
 after three repair rounds): 30 checks pass in both modes (func, shift) at
-the slow, typical and fast corners, among them the lock, setup (+0.279 ns at the slow corner),
-hold (+0.022 ns), clocks (port skew 0.260 ns), electrical, routing, antennas,
-LVS, DRC, IR drop, power (124.76 mW against the goal of 130 mW), cell area
-(1,286,239 um² against the goal of 1,300,000 um²), gate-level simulation and
-the mutants.
+the slow, typical and fast corners, among them the lock, setup (+0.293 ns at the slow corner),
+hold (+0.023 ns), clocks (port skew 0.486 ns against at most 0.5 ns), electrical, routing, antennas,
+LVS, DRC, IR drop, power (126.85 mW against the goal of 130 mW), cell area
+(1,291,035 um² against the goal of 1,300,000 um²), gate-level simulation and
+the mutants (run21).
 
 ECO revision (144 MHz, 6.94444 ns): signed off. `signoff run
 signoff/callington_cov_eco.toml --release` gives SIGNOFF PASS, 31 checks
-passed, on one ECO round (`make eco`) from the repaired base, within 0.04% of the base's instances with the
-macros and clock root unchanged; among its checks are setup (+0.076 ns at
-the slow corner), hold (+0.022 ns), frozen, equivalence, LVS, DRC, IR drop
-and power (129.96 mW with the workload at 6.94444 ns, against the goal of
-136 mW).
+passed, on one ECO round (`make eco`) from the repaired base, within 0.02% of the base's instances with the
+macros and clock root unchanged; among its checks are setup (+0.103 ns at
+the slow corner), hold (+0.023 ns), frozen, equivalence, LVS, DRC, IR drop
+and power (132.14 mW with the workload at 6.94444 ns, against the goal of
+136 mW) (run21).
 
 The RTL is frozen but for the run-control mend, with the outline given in
 `doc/plan.rst` (Floorplan): core
@@ -90,10 +96,12 @@ channels, SRAM taps aimed at their own capture registers, and timing repaired
 on the global routes with every net held to half its slew limit. The routed
 repair stage (`make repair`, `eco/round.tcl`) then works in three rounds,
 each on sign-off's extraction of the one before: it balances the clock
-arrivals again on that extraction (`eco/clock_balance.tcl`: buffers in series
-after early gated branches and ungated leaves, undersized buffers on the
-latest clock paths sized up, and an SRAM clock more than 0.95 ns before its
-capture registers delayed on its own tap), estimates the nets that it changes
+arrivals again on that extraction (`eco/clock_balance.tcl`: two of the six
+buffers ahead of the ungated tree taken out in the first round, clock
+buffers whose registers are all late sized up, early registers on non-leaf
+nets given a leaf, buffers in series after early gated branches and ungated
+leaves while the mean stays under 2.9 ns, and each SRAM clock brought
+within 0.55 to 0.95 ns before its capture registers on its own tap), estimates the nets that it changes
 per corner as sign-off's extraction scales them, buffers pins over or within
 2 fF of a limit, moves registers clocked from far away onto a leaf beside
 them, puts a buffer beside each clock gate that drives a long wire, and ends
@@ -102,12 +110,11 @@ on its own extraction by corner, whose figures equal sign-off's
 same script at 6.94444 ns from the repaired base, without the balancing
 (`make eco`).
 
-run20 (`runs/run20_run_control.rst`) built the flow to GDS (58 minutes),
-the three repair rounds, the base's whole run and own checks, the ECO round
-and the ECO revision's whole run and own checks; the record runs and the
-second pair of whole runs with `--release` then ran on its databases. Every
-open item is listed in `signoff/pending`. Runs are listed in
-`runs/README.md`.
+run20 (`runs/run20_run_control.rst`) built the flow to GDS (58 minutes);
+run21 ran from that flow base the three repair rounds, the base's whole run
+and own checks, the ECO round and the ECO revision's whole run and own
+checks. Every open item is listed in README's Open work below;
+`signoff/pending` holds none. Runs are listed in `runs/README.md`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -124,30 +131,33 @@ open item is listed in `signoff/pending`. Runs are listed in
 | starting utilization and aspect | 52%, about 2:1 | 52.0%, 1.99 (core 2,709.60 x 1,360.80 um) | CI |
 | routing overflow and wirelength at global route | 0 | 0, 6.72 m | run20, flow |
 | setup and hold after the repair at global route (the resizer's estimate) | 0 | +0.006 ns, -0.113 ns (one scan input of `u_snap_stage`, RSZ-0064; the routed repair rounds mend it) | run20, flow |
-| detailed-route violations and routing check | 0 | 0, pass | run20, base |
-| antennas | 0 | pass | run20, base |
-| setup, routed, slow corner, 7.23 ns | 0 | +0.279 ns (TNS 0; the flow's database before repair -0.590 ns) | run20, base |
-| hold, routed, worst corner | 0 | +0.022 ns (fast corner, shift mode; functional +0.024 ns) | run20, base |
-| clocks: tree, port skew, clock slew at typical (150 ps) | pass | pass: port skew 0.260 ns at the slow corner (at most 0.5), clock slew 108.5 ps | run20, base |
+| detailed-route violations and routing check | 0 | 0, pass (the first repair round left 20 shorts on one net; the second routed it clean) | run21, base |
+| antennas | 0 | pass | run21, base |
+| setup, routed, slow corner, 7.23 ns | 0 | +0.293 ns (TNS 0; the flow's database before repair -0.590 ns) | run21, base |
+| hold, routed, worst corner | 0 | +0.023 ns (fast corner, shift mode; functional +0.042 ns) | run21, base |
+| clocks: tree, port skew, clock slew at typical (150 ps) | pass | pass: port skew 0.486 ns at the slow corner (at most 0.5; run20 0.260 ns) | run21, base |
 | slew and capacitance pins, slow | 0 | 0 and 0 (least capacitance margin `u_bank3` `A_DOUT[13]`, 61.58 of 64 fF) | run20, base |
-| instances added or moved by the repair stage | - | 0.67% after round 1, 0.82% after round 2, 0.86% after round 3 | run20, repair rounds |
-| LVS | clean | clean | run20, base |
-| DRC | clean | clean: the kit's deck (590 rules) and the GDS against the database; a release-bar run of over 10,000 cells leaves out the extra rules and density | run20, base |
-| gate-level bench, synthesized and final netlists | every run passes | 24 of 24 | run20, base |
-| power on the bench workload (goal of release 1.1) | 130 mW | 124.76 mW (clock network 26.46 mW; release 1.1: 124.72 mW) | run20, base |
-| standard-cell area (goal of release 1.1) | 1,300,000 um² | 1,286,239 um² (release 1.1: 1,275,576 um²) | run20, base |
-| static IR drop | 3% a rail | 1.72 mV on `VDD` and 2.00 mV on `VSS` (0.17%) | run20, base |
-| `core_clk` arrival spread, slow | 0.8 ns | **0.825 ns, missed** (2.765 to 3.590 ns; release 1.1 0.738 ns) | run20, base own checks (`make check-targets`) |
-| `core_clk` mean insertion delay, slow | 3.0 ns | **3.075 ns, missed** (fast corner 1.273 ns; release 1.1 2.887 ns) | run20, base own checks |
-| SRAM clock early against its capture register, slow | 0.5 to 1.0 ns | 0.517 to 0.847 ns, all ten within (`u_proj` 0.658 ns) | run20, base own checks |
-| scan shift through every chain, final netlist | every chain | pass, 8 chains, 5,344 shift steps | run20, base own checks (`make scan-shift`) |
-| ECO revision at 144 MHz: whole sign-off at 6.94444 ns | SIGNOFF PASS | SIGNOFF PASS, 31 checks | run20, ECO |
-| ECO revision: setup at 6.94 ns, hold, instances added or moved | 0, 0, at most 4% | +0.076 ns, +0.022 ns, 0.04% of the base (one round) | run20, ECO; `eco/count_changes.tcl` |
-| ECO revision: power at 6.94444 ns (goal of release 1.1) | 136 mW | 129.96 mW (release 1.1: 129.92 mW) | run20, ECO |
-| ECO revision: scan shift, four-state (on the RTL), check_targets | pass | pass, pass, **fail** (spread 0.824 ns, mean insertion delay 3.075 ns; `u_proj` 0.658 ns) | run20, ECO own checks |
+| instances added or moved by the repair stage | - | 0.65% after round 1, 0.88% after round 2, 0.92% after round 3 | run21, repair rounds |
+| LVS | clean | clean | run21, base |
+| DRC | clean | clean: the kit's deck and the GDS against the database; a release-bar run of over 10,000 cells leaves out the extra rules and density | run21, base |
+| gate-level bench, synthesized and final netlists | every run passes | 24 of 24 | run21, base |
+| power on the bench workload (goal of release 1.1) | 130 mW | 126.85 mW (clock network 28.46 mW; run20: 124.76 mW) | run21, base |
+| standard-cell area (goal of release 1.1) | 1,300,000 um² | 1,291,035 um² (run20: 1,286,239 um²) | run21, base |
+| static IR drop | 3% a rail | 1.81 mV, 0.15% (worst rail) | run21, base |
+| `core_clk` arrival spread, slow | 0.8 ns | 0.670 ns (2.737 to 3.407 ns; run20 0.825 ns) | run21, base own checks (`make check-targets`) |
+| `core_clk` mean insertion delay, slow | 3.0 ns | 2.921 ns (fast corner 1.210 ns; run20 3.075 ns) | run21, base own checks |
+| SRAM clock early against its capture register, slow | 0.5 to 1.0 ns | 0.637 to 0.846 ns, all ten within (`u_ct0` the least) | run21, base own checks |
+| scan shift through every chain, final netlist | every chain | pass, 8 chains, 5,344 shift steps | run21, base own checks (`make scan-shift`) |
+| ECO revision at 144 MHz: whole sign-off at 6.94444 ns | SIGNOFF PASS | SIGNOFF PASS, 31 checks | run21, ECO |
+| ECO revision: setup at 6.94 ns, hold, instances added or moved | 0, 0, at most 4% | +0.103 ns, +0.023 ns, 0.02% of the base (one round) | run21, ECO; `eco/count_changes.tcl` |
+| ECO revision: power at 6.94444 ns (goal of release 1.1) | 136 mW | 132.14 mW (run20: 129.96 mW) | run21, ECO |
+| ECO revision: scan shift, four-state (on the RTL), check_targets | pass | pass, pass, pass (spread 0.676 ns, mean insertion delay 2.920 ns) | run21, ECO own checks |
 
 "bench-ci" is `make bench-ci` (`signoff run --only
-lock,design,bench,mutants,coverage`) on the RTL of main. "run20, base" and
+lock,design,bench,mutants,coverage`) on the RTL of main. "run21, base" and
+"run21, ECO" are the whole runs `signoff run ... --release` inside run21's
+`make signoff`, on its variants `repair` and `eco`, with the own checks on
+each with the parasitics that the whole run extracted. "run20, base" and
 "run20, ECO" are the whole runs `signoff run ... --release` on run20's
 variant `repair` (the third repair round) and variant `eco` (the ECO round)
 after the record was renewed, whose figures equal those of the whole runs
@@ -162,16 +172,14 @@ projection sequencer 19% and the shared multiply-accumulate 13%.
 
 Open work:
 
-- The `core_clk` arrival spread (0.825 ns against 0.8 ns) and mean
-  insertion delay (3.075 ns against 3.0 ns) at the slow corner, in both
-  revisions of run20. The 23 latest registers (3.45 to 3.59 ns) are
-  corner-turn read registers and operand-crossbar selects on three channel
-  leaves of `core_clk_regs_1` (`clkbuf_channel_clknet_leaf_1`, `_48` and
-  `_49`); without them the spread would be 0.68 ns. Release 1.1's balancing
-  pads every gated branch towards the latest arrival and does not watch the
-  mean, which rose from 2.801 ns before repair to 3.075 ns. Next: speed up
-  those channel leaves in the repair rounds (size or split them), so that the
-  balancing's floor, and with it the padding and the mean, comes down.
+- The port skew of run21's base is 0.486 ns against at most 0.5 ns (run20:
+  0.260 ns), a margin of 14 ps; the paths behind it have not been read.
+- A repair round can leave a net routed across SRAM bodies: run21's first
+  round ended with 20 Metal4 shorts on `dump_i[3]`, which runs across both
+  SRAMs of the bank column, after every retry planned it across them again;
+  the second round routed it clean. Were the last round to leave such a net,
+  sign-off's routing check would fail.
+- `make handoff` has not been run on run21's databases.
 - Release 1.2's work, which runs at c56173b outside the flow that main
   builds: the spare sets moved run19's placement, and run19 missed hold by
   0.015 ns on one SRAM input, the spread (1.088 ns) and `u_ct1`'s SRAM clock
@@ -183,16 +191,15 @@ Open work:
   without fuzz to the mended RTL, and the patched bench passes on the
   patched RTL (`make -f Makefile -f eco/metal/bench.mk bench-metal`, run
   once on main: 16 of 16 bench items).
-- Open findings E1 to E7 of the balancing's review (`doc/design_review.rst`;
-  E1 and E2 were closed at c56173b, outside the built flow).
+- Open findings E3 to E7 of the balancing's review (`doc/design_review.rst`;
+  E1 and E2 are closed in the flow that main builds, commit 054b169).
 - Repair buffers and sizes that no longer serve setup, slew, capacitance or
   hold are not taken back (7,610 `sg13g2_buf_1` in release 1.1's base). The
   resizer's power recovery (`repair_timing -recover_power 100`), tried on
   release 1.1's attempt 2 repaired base at 6.94444 ns with the slow corner
   alone, resized 1,311 cells for 4,017 um² (0.3%), an estimate on the base's
   extraction, not routed or signed off.
-- The ECO revision meets 6.94444 ns by 0.076 ns (run20; release 1.1:
-  0.033 ns). `ECO_REROUTE_STALE=1`, which routes globally again the nets
+- The ECO revision meets 6.94444 ns by 0.103 ns (run21; run20: 0.076 ns). `ECO_REROUTE_STALE=1`, which routes globally again the nets
   whose stored routes miss a pin (two were held on RSZ-0074 in run20's ECO
   round), took release 1.1's ECO round to +0.143 ns, but is off in the
   built flow (review R7).

@@ -85,12 +85,13 @@ something have a record beside this table.
 | run20 | run-control mend, release 1.1's flow (clean checkout of d616b20, `make signoff SIGNOFF_ARGS=--release`) | flow to GDS; repair rounds +0.193, +0.264, +0.279 ns; base and ECO whole runs `--release`: FAIL on the record alone (`excepted_endpoints` 20,648 against 20,646); own checks: scan shift and four-state pass, `make check-targets` fails spread 0.825 ns and mean insertion delay 3.075 ns on both; ECO round +0.076 ns, 0.04% | +0.279 | 0 | +0.022 | 0 | 0 | 1,286,239 | `run20_run_control.rst` |
 | run20 record | run20's databases, checkouts of d616b20 | `signoff run ... -j 8 --record` (base) and `-j 7 --record` (ECO) with every check but DRC, side by side, each writing its own rows: 28 and 29 passed, none failed | +0.279 | 0 | +0.022 | - | - | 1,286,239 | `run20_run_control.rst` |
 | run20 release bars | run20's databases, checkout of 627c6f0 (the renewed record) | `signoff run ... --release`, base `-j 8` and ECO `-j 7` side by side: SIGNOFF PASS on both, 30 and 31 checks passed, the record 17 of 17 on each, figures equal to the first whole runs | +0.279 | 0 | +0.022 | - | 0 | 1,286,239 | `run20_run_control.rst` |
+| run21 attempt 1 | clock balancing of 64f3463, run20's flow base (run20's checkout brought to 64f3463) | repair rounds +0.172, +0.246, +0.231 ns; `make check-targets` on each round's extraction: mean 2.950, 3.018, 3.040 ns and spread 0.854, 0.814, 0.817 ns; stopped in the whole runs | +0.231 | 0 | +0.040 | 0 | 0 | - | `run21_clock_targets.rst` |
+| run21 | clock balancing of 054b169 (fresh clone, run20's flow base copied in, `make signoff SIGNOFF_ARGS=--release`) | repair rounds +0.029 (20 shorts on one net), +0.293, +0.293 ns; base and ECO whole runs `--release`: SIGNOFF PASS, 30 and 31 checks, the record 17 of 17 against run20's csv; own checks pass on both: mean insertion delay 2.921 ns, spread 0.670 ns; ECO round +0.103 ns, 0.02% | +0.293 | 0 | +0.023 | 0 | 0 | 1,291,035 | `run21_clock_targets.rst` |
 | ci | landed RTL | global placement, early sign-off, floorplan check | - | - | - | - | - | - | `run2_pipelined_placement.rst` |
 
-`signoff.csv` holds the main figures of run20's databases (the base and ECO
-revision that main builds), written by `signoff` itself with `--record`: a
+`signoff.csv` holds the main figures of run20's databases, written by `signoff` itself with `--record`: a
 run with `--release` cannot record, so two checkouts of d616b20 reading
 run20's build folder ran `signoff run signoff/callington_cov.toml -j 8
 --record --only` and `signoff run signoff/callington_cov_eco.toml -j 7
 --record --only` with every check but DRC (which records no figure), each
-writing its own configuration's rows, which were joined into one file.
+writing its own configuration's rows, which were joined into one file. run21's databases, which main builds now, pass that record as it stands (17 of 17 items in both whole runs), so it was not renewed.
